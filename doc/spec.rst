@@ -100,7 +100,7 @@ lz                 integer     4      22 - floor(log2 Z), 0 to 14
 r0                 Q1.15       17     seed, 1/m to 8 bits, in (1, 2)
 e                  Q1.22       24     m r0, within 2^-7 of 1
 w = 2 - e          Q1.22       24     exact
-r                  Q1.15       17     1/m to about 16 bits, in (1, 2)
+r                  Q1.15       17     1/m to about 14 bits, in (1, 2)
 X', Y'             Q2.21       24     X 2^(lz-2), saturated; u = X' r
 u, v               Q2.13       16     same format as the measurements
 res_x, res_y       Q2.13       16     x_m - u, y_m - v
@@ -165,7 +165,8 @@ The reciprocal works on the mantissa of Z:
    T[k] = floor(2^15 / (0.5 + (2k + 1) / 256) + 0.5), the reciprocal of each
    interval's midpoint. The entries lie between 32,897 and 65,028.
 #. e = rnd(m r0, 16), w = 2^23 - e, and r = sat17(rnd(w r0, 22)). One Newton step
-   takes the seed's 8 bits to about 16.
+   takes the seed's 8 bits to about 14 (13.9 measured over every mantissa),
+   and r always errs low.
 #. X' = X 2^(lz-2): a left shift by lz - 2 saturated to 24 bits when lz >= 2, and
    rnd(X, 2 - lz) otherwise. Y' alike.
 
@@ -178,7 +179,9 @@ The 18 entries leave as 16-bit mantissas with one 5-bit exponent E per record. T
 shift sh is the smallest value from 0 to 16 for which every entry J satisfies
 -2^(15+sh) <= J < 2^(15+sh). Each mantissa is sat16(rnd(J, sh)), and E = sh + lz.
 An entry's value is mantissa x 2^(E-25). Rounding can carry one mantissa past
-32,767; it then saturates and sets the saturation flag.
+32,767 (about one record in 1,400). It is then held at 32,767, which is within one
+LSB, and this clamp does not set the saturation flag, so SATURATED counts only real
+range faults.
 
 Schedule
 --------
@@ -215,6 +218,25 @@ Level      tau   Phase  Products  Sums
 Phases 0, 2, 3 and 4 use all 16 multipliers and phase 1 uses 9, so 7 of 80 slots
 are idle. The assignment of products to multipliers within a phase is a table in
 ``rpu_pkg``. It groups each multiplier's sources so that its phase mux stays small.
+
+Multiplier array
+~~~~~~~~~~~~~~~~
+
+The record needs 73 products, 14.6 a cycle at five cycles a record. Sharing
+multipliers over a modulo schedule, rather than giving each product its own, follows
+the resource-shared multi-cycle multipliers of the thesis on multi-cycle integer
+multipliers (chapter IV, Conclusion, where a fractional rate such as 3.5 products a cycle is met
+by sharing). We keep full-rate pipelined multipliers and share them by phase,
+because every operand register changes every cycle here. Each multiplier splits
+B into a low byte and a signed high part, forms the two narrower partial products
+in its first stage and adds them in the second. This is the decomposition of a
+multiplier into smaller ones in the paper on a Karatsuba-based decimal multiplier
+(section II, Karatsuba's algorithm), used here only to cut the first stage's depth. Sign extension of
+two's-complement partial products follows the matrix-vector multiplier thesis
+(section 2.1.4), and a level's products that share a sum are reduced as the dot
+products of its section 2.2. The 80 slots of 16 multipliers leave 7 idle. Fifteen
+multipliers would fill 73 of 75 slots, and the spare slots of the sixteenth keep
+every sum's products in one issue cycle, which the latency needs.
 
 Memory reads
 ~~~~~~~~~~~~
@@ -300,8 +322,10 @@ empty. A record issued from an empty pipeline therefore reads its observation in
 the cycle after its batch became runnable, which is two cycles after the tlast
 handshake when the start came first. The first record of the next runnable batch
 issues five cycles after the current batch's last record, so a batch boundary costs
-no slot. The latency figure counts from this issue cycle to the handshake of the
-record's last beat.
+no slot. A batch that becomes runnable while records of an earlier batch are still
+in flight, but after that batch's last issue, issues at the next slot of the phase
+counter (phase 0). The latency figure counts from this issue cycle to the handshake
+of the record's last beat.
 
 The record path freezes on a registered copy of (m_axis_tvalid and not
 m_axis_tready), so it stops only while an output beat is actually waiting. A
