@@ -93,17 +93,17 @@ noise of 0.001. All draws come from the ``random.Random`` passed in.
 Timeline
 --------
 
-``SCHEDULE_CYCLES`` is 5 and ``LATENCY_CYCLES`` is 60, from the issue cycle (the
-observation read) to the handshake of beat 2, with beats 0 and 1 at 58 and 59.
+``SCHEDULE_CYCLES`` is 6 and ``LATENCY_CYCLES`` is 61, from the issue cycle (the
+observation read) to the handshake of beat 2, with beats 0 and 1 at 59 and 60.
 ``record_timeline`` follows the measured figures of ``interface.rst``: a batch whose
 start came first is runnable in T + 1 after its ``tlast`` handshake at T, and its first
-record issues at T + 2 when no record is in flight. Later records follow every five
+record issues at T + 2 when no record is in flight. Later records follow every six
 cycles, also across a batch boundary when the next batch was runnable in time.
 
-The interface does not state the case of a batch that becomes runnable after the
-previous batch's last issue while records are still in flight. The model then issues it
-at the first cycle after it became runnable that keeps the five-cycle phase of the
-previous records, and at the cycle after it became runnable once the pipeline is empty.
+A batch that becomes runnable after the previous batch's last issue, while records
+are still in flight, issues at the first cycle after it became runnable that keeps the
+six-cycle phase of the previous records, as the specification states, and at the cycle
+after it became runnable once the pipeline is empty.
 
 Checks
 ------

@@ -24,7 +24,7 @@ Scan shift                     100 MHz on both clocks
 Corners                        SS 0.63 V 100 C (setup, hold), FF (hold), 5% OCV
 Stream port budgets            400 ps in and out
 AHB-Lite port budgets          1.25 ns in and out
-Throughput                     one record per 5 cycles, under 4% slot loss
+Throughput                     one record per S cycles (S = 6), under 4% slot loss
 Latency                        at most 64 cycles, observation read to last beat
 SLVT share                     at most 32% of cells
 Outline                        5:1 rectangle, 46% starting utilization
@@ -55,7 +55,7 @@ Level         Result                                                           P
 ============  ===============================================================  ========
 
 Here dt = t_a - t_t and h_w is the world point scaled by rho. The total is 73
-products a record, within the 80 slots of 16 multipliers over five cycles. The
+products a record, within the 84 slots of 14 multipliers over six cycles. The
 residual is (x_m - u, y_m - v). The target-pose Jacobian [J_t, J_r] is taken for a
 world-frame perturbation exp(xi) T_wt, with xi = (translation, rotation). The
 anchor-pose block is its negation and is not sent. The point Jacobian J_p is taken
@@ -186,8 +186,8 @@ range faults.
 Schedule
 --------
 
-The array runs a modulo schedule. A new record enters every S = 5 cycles
-(``MULT_COUNT`` = 16), and each (phase, multiplier) slot computes one fixed product
+The array runs a modulo schedule. A new record enters every S = 6 cycles
+(``MULT_COUNT`` = 14), and each (phase, multiplier) slot computes one fixed product
 of the record at one fixed level, so several records are in flight at different
 levels. A multiplier has M = 3 stages: operand register to two partial products,
 their sum, then rounding and saturation into the product register. The reduction
@@ -195,34 +195,43 @@ tree adds a level's products in the next cycle into a term register, so a level'
 results are ready four cycles after its operands and the next level can issue one
 cycle later.
 
+The first synthesis, with 16 multipliers and S = 5, gave 92,764 cells (see
+``runs/``), far above the plan's estimate of 50,000. Of the counts that the plan
+allows (14, 15, 16, 19 and 20), 14 comes nearest 50,000 cells, so the array has 14
+multipliers and a six-cycle schedule, and the cell estimate is corrected to the
+figure of the synthesis at 14 in ``runs/``. The function is unchanged.
+
 All products of one sum issue in the same cycle on different multipliers, so the
 trees never align products of different cycles. The issue cycle tau counts from the
-record's observation read (cycle 0), and its phase is tau mod 5.
+record's observation read (cycle 0), and its phase is tau mod 6.
 
 =========  ====  =====  ========  ==================================================
 Level      tau   Phase  Products  Sums
 =========  ====  =====  ========  ==================================================
-1          9     4      12        h_w, d
-2          15    0      9         X, Y, Z
-3          22    2      1         e
-4          27    2      1         r
-5          32    2      2         u, v
-6          37    2      6         N
-7          42    2      6         N'
-8a         48    3      16        J_p[k][0], J_p[k][1] for k = 0, 1; J_r[0][0], J_r[0][1]
-8b         49    4      4         J_r[0][2], J_r[1][0]
-8c         50    0      7         J_p[0][2], J_p[1][2]; J_t[0][0]
-8d         51    1      9         J_r[1][1], J_r[1][2]; J_t[0][1], J_t[0][2], J_t[1][*]
+1          9     3      12        h_w, d
+2          14    2      9         X, Y, Z
+3          21    3      1         e
+4          26    2      1         r
+5          31    1      2         u, v
+6          37    1      6         N
+7          42    0      6         N'
+8a         47    5      14        J_p[k][0], J_p[k][1] for k = 0, 1; J_r[0][0]
+8b         48    0      8         J_p[0][2], J_p[1][2]; J_r[0][1]
+8c         49    1      6         J_r[0][2], J_r[1][0], J_r[1][1]
+8d         50    2      4         J_r[1][2]; J_t[0][0], J_t[0][1]
+8e         51    3      1         J_t[0][2]
+8f         52    4      3         J_t[1][0], J_t[1][1], J_t[1][2]
 =========  ====  =====  ========  ==================================================
 
-Phases 0, 2, 3 and 4 use all 16 multipliers and phase 1 uses 9, so 7 of 80 slots
-are idle. The assignment of products to multipliers within a phase is a table in
-``rpu_pkg``. It groups each multiplier's sources so that its phase mux stays small.
+Phases 0, 1, 2, 3 and 5 use all 14 multipliers and phase 4 uses 3, so 11 of 84
+slots are idle. The assignment of products to multipliers within a phase is a table
+in ``rpu_pkg``. It groups each multiplier's sources so that its phase mux stays
+small.
 
 Multiplier array
 ~~~~~~~~~~~~~~~~
 
-The record needs 73 products, 14.6 a cycle at five cycles a record. Sharing
+The record needs 73 products, 12.2 a cycle at six cycles a record. Sharing
 multipliers over a modulo schedule, rather than giving each product its own, follows
 the resource-shared multi-cycle multipliers of the thesis on multi-cycle integer
 multipliers (chapter IV, Conclusion, where a fractional rate such as 3.5 products a cycle is met
@@ -234,9 +243,9 @@ multiplier into smaller ones in the paper on a Karatsuba-based decimal multiplie
 (section II, Karatsuba's algorithm), used here only to cut the first stage's depth. Sign extension of
 two's-complement partial products follows the matrix-vector multiplier thesis
 (section 2.1.4), and a level's products that share a sum are reduced as the dot
-products of its section 2.2. The 80 slots of 16 multipliers leave 7 idle. Fifteen
-multipliers would fill 73 of 75 slots, and the spare slots of the sixteenth keep
-every sum's products in one issue cycle, which the latency needs.
+products of its section 2.2. The 84 slots of 14 multipliers leave 11 idle. Level 8
+waits for a free slot up to cycle 52, one cycle later than the five-cycle schedule
+of 16 multipliers.
 
 Memory reads
 ~~~~~~~~~~~~
@@ -252,10 +261,10 @@ Read         Cycle   Phase  Used for
 Observation  0       0      landmark ID, target ID, x_m, y_m
 Landmark     3       3      x_a, y_a, rho, anchor ID
 Target 1     3       3      t_t for level 1
-Anchor 1     6       1      R_a and t_a for level 1
-Target 2     12      2      R_t for level 2
+Anchor 1     6       0      R_a and t_a for level 1
+Target 2     11      5      R_t for level 2
 Target 3     34      4      R_t for level 6, t_t for dt
-Anchor 2     45      0      R_a columns 0, 1 and t_a for level 8
+Anchor 2     44      2      R_a columns 0, 1 and t_a for level 8
 ===========  ======  =====  ====================================================
 
 The five pose reads of a record fall on five different phases, so two pose reads
@@ -265,8 +274,8 @@ bank conflict. Anchor and target in the same bank are counted as a serialized pa
 of lost slots. When anchor and target are the same pose, both reads return the same
 word and the record is not counted.
 
-Values that outlive their register's five-cycle window (rho, x_m, y_m, IDs, h_w, r,
-lz, u, v, flags, t_t) move along a record pipeline that advances every five cycles.
+Values that outlive their register's six-cycle window (rho, x_m, y_m, IDs, h_w, r,
+lz, u, v, flags, t_t) move along a record pipeline that advances every six cycles.
 
 Timeline of one record
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -279,36 +288,36 @@ Cycle   Event
 5       landmark word and target word 1 in their output registers
 6       anchor read 1
 9       level 1 issues (12 products)
-12      target read 2
+11      target read 2
 13      h_w and d in term registers
-15      level 2 issues (9 products)
-19      X, Y, Z in term registers
-20      m, lz, X', Y' registered
-21      seed r0 registered
-22      level 3 issues
-25      e in the product register
-26      w = 2 - e registered
-27      level 4 issues
-31      r in its term register
-32      level 5 issues
+14      level 2 issues (9 products)
+18      X, Y, Z in term registers
+19      m, lz, X', Y' registered
+20      seed r0 registered
+21      level 3 issues
+24      e in the product register
+25      w = 2 - e registered
+26      level 4 issues
+30      r in its term register
+31      level 5 issues
 34      target read 3
-36      u, v in term registers; residual formed
+35      u, v in term registers; residual formed
 37      level 6 issues
 41      N in term registers
 42      level 7 issues
-45      anchor read 2
+44      anchor read 2
 46      N' in term registers
 47      dt formed from anchor word 2 and t_t of target read 3
-48-51   level 8 issues (16, 4, 7 and 9 products)
-52-55   Jacobian entries in term registers
-56      block shift sh registered, entries captured
-57      mantissas registered
-58      beat 0 valid on m_axis
-59      beat 1
-60      beat 2 (last beat)
+47-52   level 8 issues (14, 8, 6, 4, 1 and 3 products)
+51-56   Jacobian entries in term registers
+57      block shift sh registered, entries captured
+58      mantissas registered
+59      beat 0 valid on m_axis
+60      beat 1
+61      beat 2 (last beat)
 ======  ===================================================================
 
-The latency from the observation read to the last beat is therefore 60 cycles
+The latency from the observation read to the last beat is therefore 61 cycles
 without back-pressure, against the limit of 64. Back-pressure adds frozen cycles.
 
 Batches and back-pressure
@@ -316,12 +325,12 @@ Batches and back-pressure
 
 A batch becomes runnable in the cycle after both its start has reached the
 ``clk`` domain and the tlast beat of its observation packet has been accepted. The
-sequencer issues one record every five cycles while a batch is runnable. Its phase
+sequencer issues one record every six cycles while a batch is runnable. Its phase
 counter runs while any record is in flight and rests at 0 when the pipeline is
 empty. A record issued from an empty pipeline therefore reads its observation in
 the cycle after its batch became runnable, which is two cycles after the tlast
 handshake when the start came first. The first record of the next runnable batch
-issues five cycles after the current batch's last record, so a batch boundary costs
+issues six cycles after the current batch's last record, so a batch boundary costs
 no slot. A batch that becomes runnable while records of an earlier batch are still
 in flight, but after that batch's last issue, issues at the next slot of the phase
 counter (phase 0). The latency figure counts from this issue cycle to the handshake

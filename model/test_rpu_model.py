@@ -433,11 +433,11 @@ def test_conflict_decision():
 
 def test_timeline():
     timeline = rpu.record_timeline(100, [3, 2])
-    assert [item["issue"] for item in timeline] == [102, 107, 112, 117, 122]
-    assert timeline[0]["beats"] == (160, 161, 162) and timeline[-1]["last_beat"] == 182
+    assert [item["issue"] for item in timeline] == [102, 108, 114, 120, 126]
+    assert timeline[0]["beats"] == (161, 162, 163) and timeline[-1]["last_beat"] == 187
     late = rpu.record_timeline(100, [2, 1, 1], [None, 120, 400])
-    assert [item["issue"] for item in late] == [102, 107, 122, 401]
-    assert rpu.LATENCY_CYCLES <= 64 and rpu.SCHEDULE_CYCLES == 5
+    assert [item["issue"] for item in late] == [102, 108, 126, 401]
+    assert rpu.LATENCY_CYCLES <= 64 and rpu.SCHEDULE_CYCLES == 6
 
 
 # PLAIN SCRIPT

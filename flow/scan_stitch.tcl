@@ -1,0 +1,181 @@
+# SCAN CHAIN STITCHING
+# Chain 0 takes the hclk flops, chains 1 to 11 share the clk flops in equal
+# slices from west to east. Inside a slice the chain runs in 5.4 um bands,
+# alternating direction. SDFH has only QN, so every stage inverts the data.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source [file join [file dirname [info script]] netlist_trace.tcl]
+
+# FLOPS BY DOMAIN
+set domain_of [dict create]
+set flops {clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if { ![dict exists $flops $port] } {
+    utl::error FLW 940 "Scan flop [$inst getName] is clocked from '$port', not clk or hclk."
+  }
+  dict lappend flops $port $inst
+  dict set domain_of [$inst getName] $port
+}
+
+# A chain must not end on a flop that takes data across the clock boundary,
+# such as a synchronizer's first stage, since its output would then reach a
+# port directly.
+set first_stages [dict create]
+foreach inst [concat [dict get $flops clk] [dict get $flops hclk]] {
+  if { [takes_crossing $inst $domain_of] } {
+    dict set first_stages [$inst getName] 1
+  }
+}
+
+# ORDER BY LOCATION
+proc serpentine { insts band } {
+  set keyed {}
+  foreach inst $insts {
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
+    set row [expr { $y / $band }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set band [expr { round(5.4 * $dbu) }]
+set chains [list [serpentine [dict get $flops hclk] $band]]
+
+set by_x {}
+foreach inst [dict get $flops clk] {
+  lappend by_x [list [[$inst getBBox] xMin] $inst]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set clk_chains -1
+foreach bterm [$block getBTerms] {
+  if { [string match {scan_in\[*\]} [$bterm getName]] } {
+    incr clk_chains
+  }
+}
+set total [llength $by_x]
+for { set chain 0 } { $chain < $clk_chains } { incr chain } {
+  set first [expr { $chain * $total / $clk_chains }]
+  set last [expr { ($chain + 1) * $total / $clk_chains - 1 }]
+  set slice {}
+  foreach item [lrange $by_x $first $last] {
+    lappend slice [lindex $item 1]
+  }
+  lappend chains [serpentine $slice $band]
+}
+
+# Move a synchronizer's first stage away from the end of its chain.
+set index 0
+foreach chain $chains {
+  set position [expr { [llength $chain] - 1 }]
+  while { $position > 0 && [dict exists $first_stages [[lindex $chain $position] getName]] } {
+    incr position -1
+  }
+  if { $position < [llength $chain] - 1 } {
+    set keep [lindex $chain $position]
+    set chain [lreplace $chain $position $position]
+    lappend chain $keep
+    lset chains $index $chain
+  }
+  incr index
+}
+
+# CONNECTIONS
+proc output_net { inst } {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The scan input port may drive nothing yet, or only its port buffer.
+proc scan_input_net { name } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [is_flop $inst] } {
+      continue
+    }
+    if { [$iterm isInputSignal] && [single_input $inst] != "NULL" } {
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+          return [$out getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# The RTL ties each scan output low. The tie cell is removed and the load
+# that led to the port, the port itself or its buffer, moves to the chain.
+proc connect_scan_output { name source } {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set load $bterm
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set input [single_input $inst]
+    if { $input == "NULL" } {
+      break
+    }
+    set load $input
+    set net [$input getNet]
+  }
+  if { $net != "NULL" } {
+    set driver [net_driver $net]
+    $load disconnect
+    if { $driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] &&
+         [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  $load connect $source
+}
+
+set chain_file [open $::env(SCAN_CHAIN_FILE) w]
+puts $chain_file "# chain domain scan_in scan_out length, then one flop a line from scan_in"
+set index 0
+foreach chain $chains {
+  set domain [expr { $index == 0 ? "hclk" : "clk" }]
+  set source [scan_input_net "scan_in\[$index\]"]
+  puts $chain_file "chain $index $domain scan_in\[$index\] scan_out\[$index\] [llength $chain]"
+  foreach inst $chain {
+    [$inst findITerm SI] connect $source
+    set source [output_net $inst]
+    puts $chain_file "  [$inst getName]"
+  }
+  connect_scan_output "scan_out\[$index\]" $source
+  utl::info FLW 941 "Scan chain $index ($domain): [llength $chain] flops."
+  incr index
+}
+close $chain_file
+
+# SUPPLY PINS
+# Port buffers and the placer's buffers are new since the grid was built.
+global_connect

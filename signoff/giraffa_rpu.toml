@@ -1,0 +1,64 @@
+include = "signoff/giraffa_rpu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/giraffa_rpu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/giraffa_rpu/base/6_final.odb"
+gds = "build/flow/results/asap7/giraffa_rpu/base/6_final.gds"
+
+# TIMING
+[timing]
+max_delay_ns = 1.0   # crossing bound in both modes
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+# The kit ships an empty stub for the pose macro and a model that ORs each
+# write into the old word, so both are simulated from the project's models.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_req_q", "u_ahb_regs.start_ack_q", "u_ahb_regs.busy_q", "u_ahb_regs.word_req_q", "u_ahb_regs.word_ack_q", "u_ahb_regs.snap_req_q", "u_ahb_regs.snap_ack_q"]
+reason = "the four-phase start, status word and snapshot handshakes and the busy flag each cross as one level into a two-flop rpu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_tree.port_enable"]
+reason = "the compute side's registered reset state crosses into a two-flop rpu_sync, so the fabric side refuses starts while the compute side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_q"]
+reason = "the start command is held while the start request is high and is taken on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.word_hold_q"]
+reason = "the status word is held while the word request is high and is taken on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.hold_records_q", "u_ahb_regs.hold_conflicts_q", "u_ahb_regs.hold_saturated_q", "u_ahb_regs.hold_depth_q"]
+reason = "the counter snapshot is held from the snapshot request until the fabric side has taken it on the synchronized acknowledge"
