@@ -42,10 +42,10 @@ GPLACE_KEY := $(call key,flow/place.mk flow/scan_stitch.tcl flow/netlist_trace.t
 PLACE_KEY := $(call key,flow/place_repair.tcl,$(GPLACE_KEY))
 
 .PHONY: help synth floorplan gplace place ci-flow check-flow check-floorplan \
-  check-floorplan-bad check-flow-bad picture ci ci-steps signoff-design signoff-early clean-flow
+  bad-database check-floorplan-bad check-flow-bad grid-drop picture ci ci-steps signoff-design signoff-early clean-flow
 
 help:
-	@echo "make synth | floorplan | place | ci-flow | picture | check-floorplan-bad | ci"
+	@echo "make synth | floorplan | place | ci-flow | grid-drop | picture | ci"
 
 $(STAMPS):
 	mkdir -p $@
@@ -79,6 +79,7 @@ $(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 # REPAIR, DETAILED PLACEMENT AND TIMING REPORT
 place: $(STAMPS)/place-$(PLACE_KEY)
 	$(MAKE) --no-print-directory check-flow STAGE_ODB=$(RESULTS)/3_place.odb STAGE_LEGAL=1
+	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/3_place.odb
 
 $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/gplace-$(GPLACE_KEY)
 	rm -f $(STAMPS)/place-*
@@ -103,10 +104,14 @@ ci-flow: gplace
 	$(MAKE) --no-print-directory check-flow
 	$(MAKE) --no-print-directory check-floorplan
 
-# The bad case must fail with a completed check, not with a crash.
-check-floorplan-bad:
+# BAD CASES
+# Each check must fail on a small bad database, with a completed run and not
+# with a crash.
+bad-database:
 	mkdir -p $(FLOW_BUILD)/bad
 	$(OPENROAD) tests/cases/bad_floorplan.tcl > $(FLOW_BUILD)/bad/build.log 2>&1
+
+check-floorplan-bad: bad-database
 	if FLOORPLAN_ODB=$(FLOW_BUILD)/bad/bad.odb PLACED_ODB=$(FLOW_BUILD)/bad/bad.odb \
 	  FLOW_CONFIG=tests/cases/bad_floorplan.mk SCAN_CHAIN_FILE=$(FLOW_BUILD)/bad/chains.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/bad/check.log 2>&1; then \
@@ -117,8 +122,7 @@ check-floorplan-bad:
 	grep -q "^FAIL  core aspect ratio" $(FLOW_BUILD)/bad/check.log
 	@echo "check_floorplan rejected the bad floorplan"
 
-# The flow checks must fail on each of their four faults.
-check-flow-bad: check-floorplan-bad
+check-flow-bad: bad-database
 	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bad \
 	  FLOW_ODB=$(FLOW_BUILD)/bad/bad.odb FLOW_LEGAL=0 FLOW_SDC=$(CURDIR)/tests/cases/bad_constraints.sdc \
 	  FLOW_REPORT=$(FLOW_BUILD)/bad/flow_checks.txt > $(FLOW_BUILD)/bad/flow_checks.log 2>&1; then \
@@ -144,6 +148,10 @@ signoff-design:
 
 signoff-early:
 	signoff run signoff/giraffa_rpu.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# GRID DROP ESTIMATE
+grid-drop: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grid_drop.tcl RUN_LOG_NAME_STEM=grid_drop
 
 # PICTURE
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef

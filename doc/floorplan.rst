@@ -15,35 +15,37 @@ Outline
 -------
 
 The core is sized from the synthesized netlist so that cells and macros fill
-46% of it. The flops are counted at the area of their scan twins, because the
-flow swaps them right after the floorplan is made. The height is rounded to
-whole rows of 0.27 um and the width is exactly five times the height, which
-is then a whole number of 0.054 um sites as well.
+46% of it. The synthesis buffers are removed first, since placement buffers
+for its own wires, and the flops are counted at the area of their scan
+twins, because the flow swaps them right after the floorplan is made. The
+height is rounded to whole rows of 0.27 um and the width is exactly five
+times the height, which is then a whole number of 0.054 um sites as well.
 
 With ``H`` the core height and ``A`` the area of cells and macros:
 
 * ``5 H^2 = A / 0.46``
 * ``H`` is rounded to a multiple of 0.27 um, and ``W = 5 H``.
 
-The first synthesis of the full RTL gave these figures.
+The synthesis in the run record "Placement with the grid change" gave
+these figures.
 
 =================================  ==================
 Quantity                           Value
 =================================  ==================
-Standard cells, scan flops         12,045.9 um2
+Standard cells, scan flops         9,621.2 um2
 Macros (2 x 1,556.1 + 4 x 702.2)   5,921.2 um2
-Core, 327 rows                     441.45 x 88.29 um
+Core, 304 rows                     410.40 x 82.08 um
 Utilization at the floorplan       46.1%
-Die, 1.08 um margin                443.61 x 90.45 um
+Die, 1.08 um margin                412.56 x 84.24 um
 =================================  ==================
 
-The plan estimated 8,200 um2 of cells and a 392 x 78 um core. The first
-synthesis has 92,764 cells and 8,514 flops, so the strip came out 13% longer
+The plan estimated 8,200 um2 of cells and a 392 x 78 um core. This
+synthesis has 76,463 cells and 8,221 flops, so the strip came out 5% longer
 and taller than planned. The outline follows the netlist, so it moves with
 the multiplier count until the RTL is frozen.
 
-The 1.08 um margin between die and core holds the pins and the ends of the
-M8 and M9 straps, and keeps the first row clear of the die edge.
+The 1.08 um margin between die and core holds the pins and keeps the first
+row clear of the die edge.
 
 Macro row
 ---------
@@ -58,9 +60,9 @@ Instance          Macro            Size (um)     Orient  x (um)
 ``u_obs_buf0``    fakeram_256x64   16.72 x 42.0  MY      1.08
 ``u_lm_bank0``    fakeram_256x64   16.72 x 42.0  MY      34.00
 ``u_pose_bank0``  fakeram7_64x256  33.25 x 46.8  MY      66.92
-``u_pose_bank1``  fakeram7_64x256  33.25 x 46.8  R0      343.44
-``u_lm_bank1``    fakeram_256x64   16.72 x 42.0  R0      392.89
-``u_obs_buf1``    fakeram_256x64   16.72 x 42.0  R0      425.81
+``u_pose_bank1``  fakeram7_64x256  33.25 x 46.8  R0      312.39
+``u_lm_bank1``    fakeram_256x64   16.72 x 42.0  R0      361.84
+``u_obs_buf1``    fakeram_256x64   16.72 x 42.0  R0      394.76
 ================  ===============  ============  ======  ========
 
 The sizes and positions follow from a few rules:
@@ -76,10 +78,11 @@ The sizes and positions follow from a few rules:
   registers and the hold buffers of their inputs.
 * The macro pins lie on the M4 tracks only if the macro origin is a
   multiple of 48 nm, so each macro is lowered to the nearest such multiple
-  under the core edge. Its top edge then ends 42 nm under the core's.
+  under the core edge. Its top edge then ends less than 48 nm under the
+  core's.
 
 The centre between the two pose banks is then
-``441.45 - 2 x (16.72 + 16.72 + 33.25 + 2 x 16.2) = 243.3 um`` wide and
+``410.40 - 2 x (16.72 + 16.72 + 33.25 + 2 x 16.2) = 212.2 um`` wide and
 holds the full height of the core. The pose words, the widest and most
 frequent reads, enter it straight from the pose banks' pin edges.
 
@@ -91,10 +94,10 @@ Below the macro row the rows run the full width of the core.
 ========================  ===========  =============================================
 Band                      Height (um)  Contents
 ========================  ===========  =============================================
-Under the pose banks      40.4         Pose read pipelines, pose-read arbiter
-Under the other macros    45.2         Sequencer, landmark and observation reads
-West end, lower band      45.2         AHB-Lite registers, fabric side of crossings
-Centre                    88.3         Decoder (north), operand network, multiplier
+Under the pose banks      34.2         Pose read pipelines, pose-read arbiter
+Under the other macros    39.0         Sequencer, landmark and observation reads
+West end, lower band      39.0         AHB-Lite registers, fabric side of crossings
+Centre                    82.1         Decoder (north), operand network, multiplier
                                        array, reduction trees, reciprocal, packer
                                        (south)
 ========================  ===========  =============================================
@@ -112,14 +115,13 @@ layer are twice the listed pitch apart.
 ================================  ====  =====  ==============  ==========  ======
 Group                             Pins  Edge   Span (um)       Pitch (um)  Layers
 ================================  ====  =====  ==============  ==========  ======
-``s_axis_*``                      131   north  120.1 to 323.4  1.56        M5, M7
-``m_axis_*``                      131   south  120.1 to 323.4  1.56        M5, M7
-Scan, clocks, resets, AHB-Lite    115   west   2.1 to 44.3     0.37        M4, M6
+``s_axis_*``                      131   north  120.1 to 292.4  1.32        M5, M7
+``m_axis_*``                      131   south  120.1 to 292.4  1.32        M5, M7
+Scan, clocks, resets, AHB-Lite    115   west   2.1 to 38.1     0.32        M4, M6
 ================================  ====  =====  ==============  ==========  ======
 
 The long-edge spans lie over and under the centre, and the west span lies
-below the macro row.
-The stream pins keep 20 um clear of the pose banks, whose pin edges carry
+below the macro row. The stream pins keep 20 um clear of the pose banks, whose pin edges carry
 520 signals each. On the west edge the order from the south is
 ``scan_out``, ``scan_in``, ``scan_en``, ``clk``, ``rst_n``, ``hclk``,
 ``hresetn`` and the AHB-Lite slave. The pins stop 2 um under the keep-out of
@@ -140,7 +142,7 @@ Layer   Direction   Width   VDD to VSS    Pitch    Offset       Tracks taken
 M1      rails       0.018   one row       0.54     row edges    rails only
 M2      rails       0.018   one row       0.54     row edges    rails only
 M5      vertical    0.12    0.072         5.4      0.3          7 of 112 (6%)
-M6      horizontal  0.288   0.096         10.8     0.513        12 of 169 (7%)
+M6      horizontal  0.288   0.096         5.4      0.513        12 of 84 (14%)
 M7      vertical    0.544   10.256        21.6     5.928        19 of 338 (6%)
 M8      horizontal  1.6     3.8           10.8     2.7          no signals
 M9      vertical    1.6     9.2           21.6     5.4          no signals
@@ -151,13 +153,16 @@ core origin. The choices behind the table:
 
 * M5 keeps the platform's pitch of 5.4 um (20 rows), so every rail segment is
   fed by a via stack at most 2.7 um away.
-* M6 runs at twice the platform's pitch, because the centre is wire-bound
-  and M6 is its main horizontal signal layer. The rails and M5 carry the
-  current only a few microns before it reaches M6 or M8.
+* M6 keeps the platform's pitch of 5.4 um as well. At twice that pitch the
+  flow's drop analysis gave 2.41% on VDD in the top rows of the centre,
+  where the power density is highest, and at 5.4 um it gave 1.22% on the
+  same database (run record "Grid drop on the first placement"). The grid
+  then takes 14% of the M6 tracks in the wire-bound centre.
 * M7 has one strap per net under each pair of M9 straps, centred on them.
   It only carries the via stack from M6 to M8, so it takes few tracks.
-* M8 and M9 are wide and dense because no signal uses them. Each M9 strap
-  is a supply pin, so the block can be fed from above at every 10.8 um.
+* M8 and M9 are wide because no signal uses them. Each M9 strap is a
+  supply pin, and the straps of VDD and VSS alternate every 10.8 um, so the
+  block can be fed from above all along its length.
 * Over the macros the M5 straps cross the macros' horizontal M4 supply bars,
   and a macro grid for each SRAM adds the M4 to M5 vias.
 

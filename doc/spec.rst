@@ -216,8 +216,8 @@ Level      tau   Phase  Products  Sums
 6          37    1      6         N
 7          42    0      6         N'
 8a         47    5      14        J_p[k][0], J_p[k][1] for k = 0, 1; J_r[0][0]
-8b         48    0      8         J_p[0][2], J_p[1][2]; J_r[0][1]
-8c         49    1      6         J_r[0][2], J_r[1][0], J_r[1][1]
+8b         48    0      8         J_r[0][1], J_r[0][2], J_r[1][0], J_r[1][1]
+8c         49    1      6         J_p[0][2], J_p[1][2]
 8d         50    2      4         J_r[1][2]; J_t[0][0], J_t[0][1]
 8e         51    3      1         J_t[0][2]
 8f         52    4      3         J_t[1][0], J_t[1][1], J_t[1][2]
@@ -307,7 +307,9 @@ Cycle   Event
 42      level 7 issues
 44      anchor read 2
 46      N' in term registers
-47      dt formed from anchor word 2 and t_t of target read 3
+47      t_a of anchor word 2 captured; dt formed from it and t_t of target
+        read 3 in its own cycle, so no adder rides on the operand hop
+48      dt registered
 47-52   level 8 issues (14, 8, 6, 4, 1 and 3 products)
 51-56   Jacobian entries in term registers
 57      block shift sh registered, entries captured

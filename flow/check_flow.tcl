@@ -1,7 +1,3 @@
-# FLOW CHECKS
-# Runs in the flow's environment on a stage database and fails the make run
-# on an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro or an unconnected supply. It also prints the stage's figures.
 set failures {}
 proc fail { message } {
   global failures
@@ -9,6 +5,7 @@ proc fail { message } {
   puts "FAIL: $message"
 }
 
+# DATABASE AND LIBRARIES
 source $::env(PLATFORM_TCL)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {

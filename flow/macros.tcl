@@ -1,7 +1,3 @@
-# MACRO ROW ALONG THE NORTH EDGE
-# West to east: u_obs_buf0, u_lm_bank0, u_pose_bank0, the centre, then the
-# mirror image. The kit macros have their pins on the left edge, so the west
-# group is mirrored (MY) and every pin edge faces the centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -28,6 +24,10 @@ proc find_macro { name } {
 # the nearest multiple under the core's top edge.
 set m4_pitch [expr { round(0.048 * $dbu) }]
 
+# MACRO ROW
+# The kit macros have their pins on the left edge, so the west group is
+# mirrored (MY) and every pin edge faces the centre. Each east macro mirrors
+# its west twin about the core's centre line.
 set x $core_left
 foreach name {u_obs_buf0 u_lm_bank0 u_pose_bank0} {
   set inst [find_macro $name]

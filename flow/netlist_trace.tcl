@@ -1,6 +1,4 @@
 # NETLIST TRACING
-# Shared by the scan stitching and the floorplan check.
-
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {

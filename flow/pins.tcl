@@ -1,8 +1,3 @@
-# PIN PLAN
-# Input stream over the centre of the north edge, output stream under the
-# centre of the south edge, everything else on the west edge below the macro
-# row. Pins alternate between two layers, M5 and M7 on the long edges and M4
-# and M6 on the west edge, each on its own track grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -18,6 +13,7 @@ proc bit_order { pattern } {
   return [lsort -dictionary $names]
 }
 
+# Pins of a group alternate between two layers, each on its own track grid.
 proc spread_pins { names edge first last layers } {
   set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
   set widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
@@ -62,7 +58,7 @@ proc macro_box { name } {
   utl::error FLW 930 "No macro matching $name."
 }
 
-# CENTRE OF THE LONG EDGES
+# STREAMS OVER AND UNDER THE CENTRE
 # The stream pins keep 20 um clear of the pose banks, whose pin edges face
 # the centre and carry 520 pins each.
 set centre_left [expr { [[macro_box u_pose_bank0] xMax] / double($dbu) + 20.0 }]

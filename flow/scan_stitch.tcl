@@ -1,13 +1,8 @@
-# SCAN CHAIN STITCHING
-# Chain 0 takes the hclk flops, chains 1 to 11 share the clk flops in equal
-# slices from west to east. Inside a slice the chain runs in 5.4 um bands,
-# alternating direction. SDFH has only QN, so every stage inverts the data.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 source [file join [file dirname [info script]] netlist_trace.tcl]
 
 # FLOPS BY DOMAIN
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set domain_of [dict create]
 set flops {clk {} hclk {}}
 foreach inst [$block getInsts] {
@@ -31,8 +26,12 @@ foreach inst [concat [dict get $flops clk] [dict get $flops hclk]] {
     dict set first_stages [$inst getName] 1
   }
 }
+utl::info FLW 942 "[dict size $first_stages] flops take data across the clock boundary."
 
 # ORDER BY LOCATION
+# Chain 0 takes the hclk flops. The clk flops are cut into equal slices from
+# west to east, one a chain, and each chain runs through its slice in 5.4 um
+# bands of alternating direction.
 proc serpentine { insts band } {
   set keyed {}
   foreach inst $insts {
@@ -91,6 +90,7 @@ foreach chain $chains {
 }
 
 # CONNECTIONS
+# SDFH has only QN, so every stage inverts the shifted data.
 proc output_net { inst } {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]

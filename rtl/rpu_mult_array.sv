@@ -27,13 +27,22 @@ module rpu_mult_array
     return widths;
   endfunction
 
+  function automatic logic [S-1:0] mult_used(input int mult);
+    logic [S-1:0] used;
+    for (int p = 0; p < S; p++) begin
+      used[p] = slot_kind(p, mult) != KIND_IDLE;
+    end
+    return used;
+  endfunction
+
   // MULTIPLIERS
   logic [MULT_COUNT-1:0] product_saturated;
 
   for (genvar mult = 0; mult < MULT_COUNT; mult++) begin : multiplier
     rpu_mult #(
       .SHIFTS(mult_shifts(mult)),
-      .WIDTHS(mult_widths(mult))
+      .WIDTHS(mult_widths(mult)),
+      .USED(mult_used(mult))
     ) u_mult (
       .clk(clk),
       .phase(phase),

@@ -109,19 +109,28 @@ module rpu_operand_network
   end
 
   // TRANSLATION DIFFERENCE
-  // dt = sat24(t_a - t_t) is formed as t_a of anchor read 2 arrives, because level 8b
-  // loads it in the next cycle.
+  // t_a of anchor read 2 is registered as it arrives, and dt = sat24(t_a - t_t) is
+  // formed from registers in the next cycle, so no adder sits on the store hop.
+  localparam int DELTA_PHASE = TAU_DELTA_T % S;
+
+  logic [2:0][TRANSLATION_WIDTH-1:0] anchor_translation_q;
   logic [2:0][TRANSLATION_WIDTH:0]   delta;
   logic [2:0]                        delta_saturated;
   logic [2:0][TRANSLATION_WIDTH-1:0] delta_q;
   logic                              delta_saturated_q;
 
+  always_ff @(posedge clk) begin
+    if (phase[ANCHOR2_PHASE]) begin
+      anchor_translation_q <= pose_translation;
+    end
+  end
+
   for (genvar i = 0; i < 3; i++) begin : difference
-    assign delta[i] = {pose_translation[i][TRANSLATION_WIDTH-1], pose_translation[i]} - {late_translation_q[TRANSLATION_DEPTH-1][i][TRANSLATION_WIDTH-1], late_translation_q[TRANSLATION_DEPTH-1][i]};
+    assign delta[i] = {anchor_translation_q[i][TRANSLATION_WIDTH-1], anchor_translation_q[i]} - {late_translation_q[TRANSLATION_DEPTH-1][i][TRANSLATION_WIDTH-1], late_translation_q[TRANSLATION_DEPTH-1][i]};
     assign delta_saturated[i] = delta[i][TRANSLATION_WIDTH] ^ delta[i][TRANSLATION_WIDTH-1];
 
     always_ff @(posedge clk) begin
-      if (phase[ANCHOR2_PHASE]) begin
+      if (phase[DELTA_PHASE]) begin
         if (delta_saturated[i]) begin
           delta_q[i] <= {delta[i][TRANSLATION_WIDTH], {(TRANSLATION_WIDTH-1){~delta[i][TRANSLATION_WIDTH]}}};
         end else begin
@@ -132,7 +141,7 @@ module rpu_operand_network
   end
 
   always_ff @(posedge clk) begin
-    if (phase[ANCHOR2_PHASE]) begin
+    if (phase[DELTA_PHASE]) begin
       delta_saturated_q <= |delta_saturated;
     end
   end

@@ -117,6 +117,16 @@ module rpu_packer
   // and that clamp leaves the saturation flag alone.
   logic [UNITS-1:0][MANTISSA_WIDTH-1:0] mantissa;
   logic [UNITS-1:0][MANTISSA_WIDTH-1:0] mantissa_q;
+  logic [2:0]                           turn_q;
+
+  // Each beat's turn is registered from the phase one cycle ahead, which keeps the
+  // phase counter's fanout off the rounding path. The counter runs through every
+  // turn of a record in flight.
+  always_ff @(posedge record_clk) begin
+    for (int beat = 0; beat < 3; beat++) begin
+      turn_q[beat] <= phase[(TAU_MANTISSA + beat + S - 1) % S];
+    end
+  end
 
   for (genvar unit = 0; unit < UNITS; unit++) begin : rounding
     logic signed [JACOBIAN_WIDTH-1:0] value;
@@ -133,7 +143,7 @@ module rpu_packer
       localparam int ENTRY = first_of(beat) + unit;
 
       if (ENTRY < JACOBIAN_COUNT && beat_of(ENTRY) == beat) begin : used
-        assign candidate[beat] = phase[(TAU_MANTISSA + beat) % S] ? held_entry[ENTRY] : '0;
+        assign candidate[beat] = turn_q[beat] ? held_entry[ENTRY] : '0;
       end else begin : idle
         assign candidate[beat] = '0;
       end

@@ -11,7 +11,7 @@ package rpu_pkg;
   localparam int B_WIDTH = 17;
   localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH;
   localparam int RESULT_WIDTH = 32;    // Q13.18, the widest destination
-  localparam int SUM_WIDTH = 35;       // four products and one constant, exact
+  localparam int SUM_WIDTH = 35;       // widest exact sum of a reduction term
   localparam int SHIFT_WIDTH = 5;
   localparam int WIDTH_CODE_WIDTH = 6;
 
@@ -80,7 +80,7 @@ package rpu_pkg;
   localparam int TAU_SEED = 19;
   localparam int TAU_NEWTON_W = 24;
   localparam int TAU_RESIDUAL = 35;
-  localparam int TAU_DELTA_T = 46;     // dt formed from anchor word 2
+  localparam int TAU_DELTA_T = 47;     // dt formed from t_a captured one cycle before
   localparam int TAU_BLOCK_SHIFT = 56;
   localparam int TAU_MANTISSA = 57;
   localparam int TAU_BEAT0 = 58;       // beat 0 is formed in this cycle and leaves in the next
@@ -205,30 +205,30 @@ package rpu_pkg;
       0: case (mult)
         0: code = slot_code(A_NORMAL00 + 0, B_RECIPROCAL_DELAYED, KIND_SCALE);
         1: code = slot_code(A_NORMAL00 + 1, B_RECIPROCAL_DELAYED, KIND_SCALE);
-        2: code = slot_code(A_DELTA_T0 + 2, B_SCALED00 + 2, KIND_JACOBIAN_DT);
+        2: code = slot_code(A_WORLD0 + 1, B_SCALED00 + 5, KIND_JACOBIAN_R);
         3: code = slot_code(A_NORMAL00 + 2, B_RECIPROCAL_DELAYED, KIND_SCALE);
         4: code = slot_code(A_NORMAL00 + 3, B_RECIPROCAL_DELAYED, KIND_SCALE);
         5: code = slot_code(A_WORLD0 + 0, B_SCALED00 + 2, KIND_JACOBIAN_R);
         6: code = slot_code(A_NORMAL00 + 4, B_RECIPROCAL_DELAYED, KIND_SCALE);
         7: code = slot_code(A_NORMAL00 + 5, B_RECIPROCAL_DELAYED, KIND_SCALE);
         8: code = slot_code(A_WORLD0 + 2, B_SCALED00 + 0, KIND_JACOBIAN_R);
-        9: code = slot_code(A_DELTA_T0 + 0, B_SCALED00 + 3, KIND_JACOBIAN_DT);
-        10: code = slot_code(A_DELTA_T0 + 1, B_SCALED00 + 4, KIND_JACOBIAN_DT);
-        11: code = slot_code(A_DELTA_T0 + 2, B_SCALED00 + 5, KIND_JACOBIAN_DT);
-        12: code = slot_code(A_DELTA_T0 + 0, B_SCALED00 + 0, KIND_JACOBIAN_DT);
-        13: code = slot_code(A_DELTA_T0 + 1, B_SCALED00 + 1, KIND_JACOBIAN_DT);
+        9: code = slot_code(A_WORLD0 + 2, B_SCALED00 + 3, KIND_JACOBIAN_R);
+        10: code = slot_code(A_WORLD0 + 2, B_SCALED00 + 4, KIND_JACOBIAN_R);
+        11: code = slot_code(A_WORLD0 + 0, B_SCALED00 + 5, KIND_JACOBIAN_R);
+        12: code = slot_code(A_WORLD0 + 1, B_SCALED00 + 0, KIND_JACOBIAN_R);
+        13: code = slot_code(A_WORLD0 + 0, B_SCALED00 + 1, KIND_JACOBIAN_R);
         default: ;
       endcase
       // levels 5 and 6 and level 8c
       1: case (mult)
-        0: code = slot_code(A_WORLD0 + 1, B_SCALED00 + 0, KIND_JACOBIAN_R);
-        1: code = slot_code(A_WORLD0 + 0, B_SCALED00 + 1, KIND_JACOBIAN_R);
+        0: code = slot_code(A_DELTA_T0 + 0, B_SCALED00 + 0, KIND_JACOBIAN_DT);
+        1: code = slot_code(A_DELTA_T0 + 0, B_SCALED00 + 3, KIND_JACOBIAN_DT);
         2: code = slot_code(A_U, B_POSE_R00 + 2, KIND_NORMAL);
-        3: code = slot_code(A_WORLD0 + 2, B_SCALED00 + 4, KIND_JACOBIAN_R);
-        4: code = slot_code(A_WORLD0 + 1, B_SCALED00 + 5, KIND_JACOBIAN_R);
+        3: code = slot_code(A_DELTA_T0 + 1, B_SCALED00 + 1, KIND_JACOBIAN_DT);
+        4: code = slot_code(A_DELTA_T0 + 1, B_SCALED00 + 4, KIND_JACOBIAN_DT);
         5: code = slot_code(A_U, B_POSE_R00 + 5, KIND_NORMAL);
-        6: code = slot_code(A_WORLD0 + 0, B_SCALED00 + 5, KIND_JACOBIAN_R);
-        7: code = slot_code(A_WORLD0 + 2, B_SCALED00 + 3, KIND_JACOBIAN_R);
+        6: code = slot_code(A_DELTA_T0 + 2, B_SCALED00 + 2, KIND_JACOBIAN_DT);
+        7: code = slot_code(A_DELTA_T0 + 2, B_SCALED00 + 5, KIND_JACOBIAN_DT);
         8: code = slot_code(A_U, B_POSE_R00 + 8, KIND_NORMAL);
         9: code = slot_code(A_V, B_POSE_R00 + 2, KIND_NORMAL);
         10: code = slot_code(A_V, B_POSE_R00 + 5, KIND_NORMAL);
@@ -337,8 +337,8 @@ package rpu_pkg;
   // REDUCTION TERMS
   // A term register is written at the end of its cycle tau with
   // sat(extra + sum of the signed products of up to four multipliers).
-  // The extra addend is a shifted rotation entry or the sum of another term, and a
-  // term is as wide as its products.
+  // The extra addend is a shifted rotation entry, and a term is as wide as its
+  // products.
   localparam int TERM_WORLD0 = 0;      // h_w[i]
   localparam int TERM_POINT0 = 3;      // d[i]
   localparam int TERM_CAMERA_X = 6;    // X, Y, Z
@@ -355,8 +355,7 @@ package rpu_pkg;
   localparam int EXTRA_ANCHOR_Z0 = 1;  // R_a[i][2] << 2, the unit z of h_a turned by R_a
   localparam int EXTRA_TARGET_X0 = 4;  // R_t[i][0] << 6
   localparam int EXTRA_TARGET_Y0 = 7;  // R_t[i][1] << 6
-  localparam int EXTRA_WORLD_SUM0 = 10;  // s_i, the unsaturated sum of h_w[i]
-  localparam int EXTRA_COUNT = 13;
+  localparam int EXTRA_COUNT = 10;
 
   // term(t) = {tau, width, extra, four signed multiplier fields}; a field is
   // {used, negative, multiplier[3:0]}.
@@ -376,13 +375,13 @@ package rpu_pkg;
     logic [43:0] code;
     code = '0;
     case (index)
-      // level 1: h_w = R_a h_a + rho t_a and d = h_w - rho t_t
+      // level 1: h_w = R_a h_a + rho t_a and d = h_w - rho t_t, each summed on its own
       0: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 0, term_operand(0, 0), term_operand(1, 0), term_operand(2, 0), NO_OPERAND);
       1: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 1, term_operand(3, 0), term_operand(4, 0), term_operand(5, 0), NO_OPERAND);
       2: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 2, term_operand(6, 0), term_operand(7, 0), term_operand(8, 0), NO_OPERAND);
-      3: code = term_code(12, POINT_WIDTH, EXTRA_WORLD_SUM0 + 0, term_operand(9, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
-      4: code = term_code(12, POINT_WIDTH, EXTRA_WORLD_SUM0 + 1, term_operand(10, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
-      5: code = term_code(12, POINT_WIDTH, EXTRA_WORLD_SUM0 + 2, term_operand(11, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
+      3: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 0, term_operand(0, 0), term_operand(1, 0), term_operand(2, 0), term_operand(9, 1));
+      4: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 1, term_operand(3, 0), term_operand(4, 0), term_operand(5, 0), term_operand(10, 1));
+      5: code = term_code(12, POINT_WIDTH, EXTRA_ANCHOR_Z0 + 2, term_operand(6, 0), term_operand(7, 0), term_operand(8, 0), term_operand(11, 1));
       // level 2: X, Y, Z = R_t^T d
       6: code = term_code(17, POINT_WIDTH, EXTRA_NONE, term_operand(0, 0), term_operand(3, 0), term_operand(6, 0), NO_OPERAND);
       7: code = term_code(17, POINT_WIDTH, EXTRA_NONE, term_operand(1, 0), term_operand(4, 0), term_operand(7, 0), NO_OPERAND);
@@ -412,21 +411,21 @@ package rpu_pkg;
       26: code = term_code(54, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(13, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
       27: code = term_code(50, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(5, 0), term_operand(8, 1), NO_OPERAND, NO_OPERAND);
       28: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(5, 0), term_operand(8, 1), NO_OPERAND, NO_OPERAND);
-      29: code = term_code(52, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(0, 0), term_operand(1, 1), NO_OPERAND, NO_OPERAND);
+      29: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(12, 0), term_operand(13, 1), NO_OPERAND, NO_OPERAND);
       // level 8, row v: J_t[1][*], J_r[1][*]
       30: code = term_code(55, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(11, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
       31: code = term_code(55, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(12, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
       32: code = term_code(55, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(13, 1), NO_OPERAND, NO_OPERAND, NO_OPERAND);
-      33: code = term_code(52, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(3, 0), term_operand(4, 1), NO_OPERAND, NO_OPERAND);
-      34: code = term_code(52, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(6, 0), term_operand(7, 1), NO_OPERAND, NO_OPERAND);
+      33: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(10, 0), term_operand(2, 1), NO_OPERAND, NO_OPERAND);
+      34: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(11, 0), term_operand(9, 1), NO_OPERAND, NO_OPERAND);
       35: code = term_code(53, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(10, 0), term_operand(11, 1), NO_OPERAND, NO_OPERAND);
       // level 8, point block J_p[k][*]
       36: code = term_code(50, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(0, 0), term_operand(3, 0), term_operand(6, 0), NO_OPERAND);
       37: code = term_code(50, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(1, 0), term_operand(4, 0), term_operand(7, 0), NO_OPERAND);
-      38: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(12, 0), term_operand(13, 0), term_operand(2, 0), NO_OPERAND);
+      38: code = term_code(52, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(0, 0), term_operand(3, 0), term_operand(6, 0), NO_OPERAND);
       39: code = term_code(50, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(9, 0), term_operand(10, 0), term_operand(11, 0), NO_OPERAND);
       40: code = term_code(50, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(12, 0), term_operand(13, 0), term_operand(2, 0), NO_OPERAND);
-      41: code = term_code(51, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(9, 0), term_operand(10, 0), term_operand(11, 0), NO_OPERAND);
+      41: code = term_code(52, JACOBIAN_WIDTH, EXTRA_NONE, term_operand(1, 0), term_operand(4, 0), term_operand(7, 0), NO_OPERAND);
       default: ;
     endcase
     return code;

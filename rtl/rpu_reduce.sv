@@ -21,7 +21,6 @@ module rpu_reduce
 );
 
   // EXTRA ADDENDS
-  logic [TERM_COUNT-1:0][SUM_WIDTH-1:0] term_sum;
   logic [EXTRA_COUNT-1:0][SUM_WIDTH-1:0] extra;
 
   assign extra[EXTRA_NONE] = '0;
@@ -30,51 +29,141 @@ module rpu_reduce
     assign extra[EXTRA_ANCHOR_Z0+i] = SUM_WIDTH'($signed(anchor_z[i])) <<< 2;
     assign extra[EXTRA_TARGET_X0+i] = SUM_WIDTH'($signed(target_xy[i])) <<< 6;
     assign extra[EXTRA_TARGET_Y0+i] = SUM_WIDTH'($signed(target_xy[3+i])) <<< 6;
-    assign extra[EXTRA_WORLD_SUM0+i] = term_sum[TERM_WORLD0+i];
+  end
+
+  // SHARED SUMS
+  // Terms of one width with the same extra addend and the same signed products
+  // read the sum of the first of them.
+  function automatic bit same_sum(input int first, input int second);
+    bit same;
+    same = term_width(first) == term_width(second) && term_extra(first) == term_extra(second);
+    for (int position = 0; position < 4; position++) begin
+      same = same && term_field(first, position) == term_field(second, position);
+    end
+    return same;
+  endfunction
+
+  function automatic int sum_owner(input int index);
+    for (int t = 0; t < index; t++) begin
+      if (same_sum(t, index)) begin
+        return t;
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic int negative_count(input int index);
+    logic [1:0] flags;    // used, negative
+    int         count;
+    count = 0;
+    for (int position = 0; position < 4; position++) begin
+      flags = 2'(term_field(index, position) >> 4);
+      if (flags == 2'b11) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Each sum leaves as its low WIDTH - 1 bits and the overflow and sign of the whole.
+  logic [TERM_COUNT-1:0][SUM_WIDTH-1:0] sum_low;
+  logic [TERM_COUNT-1:0]                sum_overflow;
+  logic [TERM_COUNT-1:0]                sum_sign;
+
+  for (genvar t = 0; t < TERM_COUNT; t++) begin : sum
+    localparam int WIDTH = term_width(t);
+    localparam int SUM_BITS = WIDTH + 3;   // four products and an addend no wider than the term
+    localparam int HIGH_BITS = SUM_BITS - WIDTH + 1;
+
+    if (sum_owner(t) != t) begin : shared
+      assign sum_low[t] = '0;
+      assign sum_overflow[t] = 1'b0;
+      assign sum_sign[t] = 1'b0;
+    end else begin : adder
+      // Addends in carry-save form: a negated product enters inverted, and the
+      // ones that complete its negation form the last row.
+      logic [5:0][SUM_BITS-1:0] row;
+
+      assign row[0] = SUM_BITS'(extra[term_extra(t)]);
+      assign row[5] = SUM_BITS'(negative_count(t));
+
+      for (genvar position = 0; position < 4; position++) begin : operand
+        localparam logic [5:0] FIELD = term_field(t, position);
+
+        if (!FIELD[5]) begin : unused
+          assign row[1+position] = '0;
+        end else if (FIELD[4]) begin : negative
+          assign row[1+position] = ~SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
+        end else begin : positive
+          assign row[1+position] = SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
+        end
+      end
+
+      // 3:2 COMPRESSION, SIX ROWS TO TWO
+      logic [SUM_BITS-1:0] first_sum;
+      logic [SUM_BITS-1:0] first_carry;
+      logic [SUM_BITS-1:0] second_sum;
+      logic [SUM_BITS-1:0] second_carry;
+      logic [SUM_BITS-1:0] third_sum;
+      logic [SUM_BITS-1:0] third_carry;
+      logic [SUM_BITS-1:0] final_sum;
+      logic [SUM_BITS-1:0] final_carry;
+
+      assign first_sum = row[0] ^ row[1] ^ row[2];
+      assign first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+      assign second_sum = row[3] ^ row[4] ^ row[5];
+      assign second_carry = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+      assign third_sum = first_sum ^ first_carry ^ second_sum;
+      assign third_carry = ((first_sum & first_carry) | (first_sum & second_sum) | (first_carry & second_sum)) << 1;
+      assign final_sum = third_sum ^ third_carry ^ second_carry;
+      assign final_carry = ((third_sum & third_carry) | (third_sum & second_carry) | (third_carry & second_carry)) << 1;
+
+      // CARRY-PROPAGATE ADD
+      // The high bits are added both ways ahead of the carry out of the low part,
+      // so overflow and sign are ready with that carry.
+      logic [WIDTH-1:0]     low;
+      logic [HIGH_BITS-1:0] high_without;
+      logic [HIGH_BITS-1:0] high_with;
+      logic                 overflow_without;
+      logic                 overflow_with;
+
+      assign low = {1'b0, final_sum[WIDTH-2:0]} + {1'b0, final_carry[WIDTH-2:0]};
+      assign high_without = final_sum[SUM_BITS-1:WIDTH-1] + final_carry[SUM_BITS-1:WIDTH-1];
+      assign high_with = final_sum[SUM_BITS-1:WIDTH-1] + final_carry[SUM_BITS-1:WIDTH-1] + HIGH_BITS'(1);
+      assign overflow_without = (high_without != '0) && (high_without != '1);
+      assign overflow_with = (high_with != '0) && (high_with != '1);
+
+      assign sum_low[t] = SUM_WIDTH'(low[WIDTH-2:0]);
+      assign sum_overflow[t] = low[WIDTH-1] ? overflow_with : overflow_without;
+      assign sum_sign[t] = low[WIDTH-1] ? high_with[HIGH_BITS-1] : high_without[HIGH_BITS-1];
+    end
   end
 
   // TERMS
-  // Each term adds its products exactly and saturates once. Terms that share the
-  // same products (X and J_p[0][0], J_p[1][0] and J_p[1][2]) give the same adder.
   logic [TERM_COUNT-1:0][RESULT_WIDTH-1:0] term_value;
   logic [TERM_COUNT-1:0][RECORD_STAGES-1:0] term_event;
 
   for (genvar t = 0; t < TERM_COUNT; t++) begin : term
     localparam int WIDTH = term_width(t);
+    localparam int OWNER = sum_owner(t);
     localparam int WRITE_PHASE = term_tau(t) % S;
     localparam int EVENT_PHASE = (term_tau(t) + 1) % S;
     localparam int EVENT_STAGE = (term_tau(t) + 1) / S;
-    localparam int EXTRA = term_extra(t);
-    localparam int SUM_BITS = WIDTH + 3;   // four products and an addend no wider than the term
 
-    logic [3:0][SUM_BITS-1:0]  addend;
-    logic [SUM_BITS-1:0]       sum;
-    logic                      overflow;
-    logic [WIDTH-1:0]          value_q;
-    logic                      saturated_q;
+    logic             sign;
+    logic             overflow;
+    logic [WIDTH-1:0] value_q;
+    logic             saturated_q;
 
-    for (genvar position = 0; position < 4; position++) begin : operand
-      localparam logic [5:0] FIELD = term_field(t, position);
-
-      if (!FIELD[5]) begin : unused
-        assign addend[position] = '0;
-      end else if (FIELD[4]) begin : negative
-        assign addend[position] = -SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
-      end else begin : positive
-        assign addend[position] = SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
-      end
-    end
-
-    assign sum = SUM_BITS'(extra[EXTRA]) + addend[0] + addend[1] + addend[2] + addend[3];
-    assign term_sum[t] = SUM_WIDTH'($signed(sum));
-    assign overflow = sum[SUM_BITS-1:WIDTH-1] != {(SUM_BITS-WIDTH+1){sum[SUM_BITS-1]}};
+    assign sign = sum_sign[OWNER];
+    assign overflow = sum_overflow[OWNER];
 
     always_ff @(posedge clk) begin
       if (phase[WRITE_PHASE]) begin
         if (overflow) begin
-          value_q <= {sum[SUM_BITS-1], {(WIDTH-1){~sum[SUM_BITS-1]}}};
+          value_q <= {sign, {(WIDTH-1){~sign}}};
         end else begin
-          value_q <= sum[WIDTH-1:0];
+          value_q <= {sign, sum_low[OWNER][WIDTH-2:0]};
         end
         saturated_q <= overflow;
       end

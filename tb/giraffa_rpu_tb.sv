@@ -278,6 +278,10 @@ module giraffa_rpu_tb;
       if (reset_seen && m_axis_tvalid)
         fail("m_axis_tvalid high while the compute reset tree is in reset");
 
+      // Chains are stitched only in the layout
+      if (scan_out !== '0)
+        fail($sformatf("scan_out %b before the chains are stitched", scan_out));
+
       // A waiting beat holds
       if (last_waiting && !reset_seen) begin
         if (!m_axis_tvalid)
@@ -791,6 +795,55 @@ module giraffa_rpu_tb;
     wait_packets(11);
     wait_idle(2, "batch 2");
     check_counters(3, "after batch 2");
+
+    // SNAPSHOT requests cut by a compute reset one clk cycle later each time. The copy
+    // must be taken after the request: all four counters before the reset, or all zero
+    // after it, and never the older copy of the snapshot taken mid-batch.
+    for (int batch = 3; batch < batch_count; batch++)
+      snapshot_cut(batch, batch - 3, 11 + 3 * (batch - 3));
+  endtask
+
+  task automatic snapshot_cut(int batch, int delay, int packets_before);
+    logic [31:0] older;
+    logic [31:0] data[4];
+    logic [31:0] expected[4];
+    bit kept;
+    bit cleared;
+    send(3);
+    wait_packets(packets_before + 3);
+    start(2'b01);
+    expect_batches(batch, batch);
+    wait_beats(batch_first[batch] + 3);
+    ahb_write(ADDR_SNAPSHOT, $urandom);
+    wait_snapshot();
+    ahb_read(ADDR_RECORDS, older);
+    wait_batch(batch);
+    wait_idle(batch, "batch before a cut snapshot");
+    for (int k = 0; k < 4; k++) expected[k] = 0;
+    for (int b = counted_from; b <= batch; b++)
+      for (int k = 0; k < 4; k++) expected[k] += batch_mem[b][32*k +: 32];
+    if (older >= expected[0])
+      fail($sformatf("RECORDS mid-batch %0d, expected fewer than %0d", older, expected[0]));
+
+    ahb_write(ADDR_SNAPSHOT, $urandom);
+    clk_cycles(delay);
+    rst_n <= 1'b0;
+    clk_cycles(16);
+    rst_n <= 1'b1;
+    counted_from = batch + 1;
+    wait_snapshot();
+    kept = 1;
+    cleared = 1;
+    for (int k = 0; k < 4; k++) begin
+      ahb_read(ADDR_RECORDS + 12'(4 * k), data[k]);
+      kept &= data[k] == expected[k];
+      cleared &= data[k] == 0;
+    end
+    if (!kept && !cleared)
+      fail($sformatf("snapshot cut by a compute reset %0d cycles after its request reads %0d %0d %0d %0d, expected %0d %0d %0d %0d or zeros (older copy %0d)",
+                     delay, data[0], data[1], data[2], data[3], expected[0], expected[1],
+                     expected[2], expected[3], older));
+    wait_status(32'h81, 32'h0, 40, "compute_reset after a cut snapshot");
   endtask
 
   // Compute reset under back-pressure: a beat waits with the packer frozen.
@@ -1082,6 +1135,38 @@ module giraffa_rpu_tb;
     wait_batch(2);
     wait_idle(2, "batch 2");
     check_counters(3, "after batch 2");
+
+    // Constructed records: Z at the clamp and at every leading-one position, a
+    // Jacobian sum as the only saturation, and a mantissa carry in every entry
+    start(2'b10);
+    send(3);
+    expect_batches(3, 3);
+    wait_batch(3);
+    wait_packets(12);
+    wait_idle(3, "batch 3");
+    check_counters(4, "after batch 3");
+
+    // Fabric resets of one hclk cycle at each point of a snapshot handshake. The copy
+    // and its valid bit read zero after the reset until a new snapshot completes.
+    // hresetn changes on the falling edge here, because a one-cycle pulse driven at
+    // the rising edge reaches some flops of a flattened netlist one edge early.
+    for (int delay = 0; delay < 12; delay++) begin
+      int first_tag;
+      ahb_write(ADDR_SNAPSHOT, $urandom);
+      hclk_cycles(delay);
+      @(negedge hclk);
+      hresetn <= 1'b0;
+      first_tag = ahb_tags;
+      for (int k = 0; k < 15; k++) void'(ahb_push(ADDR_SNAPSHOT + 12'(4 * (k % 5)), 1'b0, 32'h0));
+      @(negedge hclk);
+      hresetn <= 1'b1;
+      ahb_wait();
+      for (int k = 0; k < 15; k++)
+        if (read_data[first_tag + k] !== 32'h0)
+          fail($sformatf("read %0d of %h after a fabric reset %0d hclk cycles into a snapshot: %h",
+                         k, read_addr[first_tag + k], delay, read_data[first_tag + k]));
+    end
+    check_counters(4, "after fabric resets");
   endtask
 
   // STATUS.compute_reset follows rst_n within 4 hclk cycles of the edge that samples it

@@ -32,15 +32,15 @@ is taken and set ``REMOVE_ABC_BUFFERS``, so the outline is sized on the
 netlist that is placed and the stock repair is skipped. The next run, on a
 later RTL, showed the step at 22 seconds.
 
-=======================  =============  ==============
-Figure                   This run       Next run
-=======================  =============  ==============
-Synthesized cells        92,764         see record 02
-Floorplan step (2_1)     297 s          22 s
-Global placement (3_3)   774 s          591 s
-Setup WNS at SS, placed  -362.9 ps      see record 02
-SLVT share               7.5%           see record 02
-=======================  =============  ==============
+=================================  =========  ============
+Figure                             This run   Next run
+=================================  =========  ============
+Synthesized cells                  92,764     88,075
+Floorplan step (2_1)               297 s      22 s
+Global placement (3_3)             774 s      591 s
+Setup WNS at SS, global placement  -362.9 ps  not measured
+SLVT share, global placement       7.5%       6.0%
+=================================  =========  ============
 
 ``signoff run --early`` on this database passed lock, placement (taps),
 exceptions, constrained and sdc in 2 minutes. Timing at this stage has

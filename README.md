@@ -1,0 +1,83 @@
+# Giraffa-RPU
+
+Giraffa-RPU is the inverse-depth reprojection and Jacobian unit of a visual-inertial
+odometry coprocessor. For each observation of a landmark it reads the landmark, its
+anchor pose and the target pose from on-block SRAM, transforms the point without a
+division, projects it with one reciprocal, and sends the residual with the 2x6
+target-pose Jacobian and the 2x3 point Jacobian as a three-beat record on a 128-bit
+AXI4-Stream. Tables and observation batches arrive on a second 128-bit stream, and a
+CPU starts batches over AHB-Lite on its own clock. The block is hardened flat as
+`giraffa_rpu` in ASAP7 at 1.0 GHz with six SRAM macros, using OpenROAD-flow-scripts
+and our own Tcl for floorplan, pins, power grid and scan.
+
+![Placed layout](runs/giraffa_rpu_placed.png)
+
+The picture is the placed database of the run in `runs/flow/02_first_placement.rst`:
+the six macros along the north edge, the datapath between the pose banks.
+
+## Targets and measured results
+
+Figures come from the runs named, on the commit given in `runs/index.rst`. Every
+figure that rests on the SRAMs rests on their abstract, typical-only models and is an
+estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS -152 ps after placement (ideal clocks, placement parasitics) | `runs/flow/02_first_placement.rst` |
+| Fabric clock `hclk` | 400 MHz | met after placement | same |
+| Throughput (`record_cycles` vs `schedule_cycles`) | loss < 4% | 6.000 vs 6, 0% | bench `+test=workload` |
+| Schedule length | 4 to 6 cycles | 6 (14 multipliers) | bench `+test=workload` |
+| Latency, observation read to last beat | <= 64 cycles | 61 | bench `+test=workload` |
+| SLVT share | <= 32% of cells | 8.2% | `runs/flow/02_first_placement.rst` |
+| Outline | 5:1, 46% start utilization | 427.95 x 85.59 um core, 46.0% | same |
+| Cells | plan 50,000, ceiling 100,000 | 88,075 synthesized | same |
+| Hold (SS and FF), routing, DRC, LVS, IR drop | sign-off | not run yet | |
+
+## Status
+
+Closed:
+
+* Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
+  (`doc/design_review.rst`), constraints notes, floorplan notes and test plan.
+* Bit-exact Python reference model (`model/`) with its own accuracy checks.
+* Full RTL at full size with 14 multipliers and a six-cycle schedule, and the
+  self-checking testbench: signoff's lock, design and bench checks pass.
+* SDC for `func` and `shift`, the sign-off configuration, and the flow through
+  detailed placement with our floorplan, pins, power grid, scan swap and stitching.
+
+Open:
+
+* Setup timing at the slow corner is not met after placement (see above).
+* Clock tree, routing, GDS and the full `make signoff` are not built yet.
+* The RTL is not frozen.
+
+## Use
+
+Tools: the machine's `signoff` command (the project's sign-off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
+Verilog and Python 3.11.
+
+* `make ci` is the test command. It runs the sign-off checks `lock`, `design`, `bench`
+  and `mutants`, the flow through global placement with the project's floorplan and
+  flow checks, and `signoff run --early` on the placed database. CI calls it through
+  `.ci/run`.
+* `make synth`, `make floorplan`, `make place` and `make picture` run the flow stage by
+  stage under `build/`; each stage is redone only when the content of its inputs
+  changes.
+* `python3 model/test_rpu_model.py` checks the reference model, and
+  `python3 model/gen_cases.py` writes the testbench vectors into `tests/cases/`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | testbench and the behavioural SRAM models |
+| `model/` | reference model, its checks and the vector generator |
+| `tests/cases/` | generated vectors and the project's bad inputs |
+| `constraints/` | SDC by mode |
+| `flow/` | ORFS configuration and our Tcl hooks |
+| `scripts/` | the project's own floorplan and scan check |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, review, constraints, floorplan, verification |
+| `runs/` | run table and records |
