@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with the func SDC. Before the clock tree, clocks are ideal
+and parasitics come from placement, so slack there is a guide and no verdict.
+Area is the standard-cell area without macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - RTL
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area
+   * - ``synth_01_mult16.rst``
+     - 16 multipliers, S = 5, first RTL, not committed
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 92,764 cells, about 11,400 um2 with 8,514 flops
+   * - ``flow/01_first_global_placement.rst``
+     - same
+     - global placement
+     - -362.9
+     - -349.5
+     - not run
+     - not run
+     - not run
+     - 92,764 synthesized
+   * - ``flow/02_first_placement.rst``
+     - 14 multipliers, S = 6, first version (9d469c9)
+     - detailed placement with repair
+     - -152.3
+     - -112.3
+     - not run
+     - not run
+     - not run
+     - 98,171 placed, 49.8% utilization
+   * - ``flow/03_grid_drop.rst``
+     - same
+     - grid drop estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 2.41% VDD at M6 10.8 um, 1.22% at 5.4 um
+   * - ``flow/04_placement_with_grid_change.rst``
+     - working tree copied before ae5c1a1, with the reduction and hop fixes
+     - detailed placement with repair
+     - +29.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,171 placed, 47.2% utilization, 5.7% SLVT
+
+Records with a commit name the tree they ran on. Where a run used a copy of
+the working tree taken between commits, the row says so, and the figure is
+repeated on a committed tree before it counts toward sign-off.

@@ -12,7 +12,7 @@ and our own Tcl for floorplan, pins, power grid and scan.
 
 ![Placed layout](runs/giraffa_rpu_placed.png)
 
-The picture is the placed database of the run in `runs/flow/02_first_placement.rst`:
+The picture is the placed database of the run in `runs/flow/04_placement_with_grid_change.rst`:
 the six macros along the north edge, the datapath between the pose banks.
 
 ## Targets and measured results
@@ -23,14 +23,14 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS -152 ps after placement (ideal clocks, placement parasitics) | `runs/flow/02_first_placement.rst` |
+| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS +29.3 ps after placement (ideal clocks, placement parasitics) | `runs/flow/04_placement_with_grid_change.rst` |
 | Fabric clock `hclk` | 400 MHz | met after placement | same |
 | Throughput (`record_cycles` vs `schedule_cycles`) | loss < 4% | 6.000 vs 6, 0% | bench `+test=workload` |
 | Schedule length | 4 to 6 cycles | 6 (14 multipliers) | bench `+test=workload` |
 | Latency, observation read to last beat | <= 64 cycles | 61 | bench `+test=workload` |
-| SLVT share | <= 32% of cells | 8.2% | `runs/flow/02_first_placement.rst` |
-| Outline | 5:1, 46% start utilization | 427.95 x 85.59 um core, 46.0% | same |
-| Cells | plan 50,000, ceiling 100,000 | 88,075 synthesized | same |
+| SLVT share | <= 32% of cells | 5.7% | `runs/flow/04_placement_with_grid_change.rst` |
+| Outline | 5:1, 46% start utilization | 410.40 x 82.08 um core, 46.1% | same |
+| Cells | plan 50,000, ceiling 100,000 | 76,463 synthesized | same |
 | Hold (SS and FF), routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
 ## Status
@@ -47,7 +47,8 @@ Closed:
 
 Open:
 
-* Setup timing at the slow corner is not met after placement (see above).
+* Setup at the slow corner is met after placement with ideal clocks, on a working-tree
+  copy of the RTL; it is to be repeated on the committed RTL with the clock tree.
 * Clock tree, routing, GDS and the full `make signoff` are not built yet.
 * The RTL is not frozen.
 
