@@ -49,9 +49,10 @@ Port               Dir    Width  Clock   Meaning
 
 Both streams follow AXI4-Stream. ``s_axis_tkeep``, ``tstrb``, ``tid``, ``tdest`` and
 ``tuser`` are not present. Once ``s_axis_tvalid`` is high, the sender must hold the beat
-until its handshake, and the block relies on this (it looks at a waiting beat before it
-raises ``s_axis_tready``). ``scan_en`` must be low in functional use. It only forces the
-clock gates open.
+until its handshake, and the block relies on this. It decodes a header, and the
+``s_axis_tlast`` of a landmark or observation beat, in the cycle in which the beat waits
+with ``s_axis_tready`` low, and takes the handshake that follows as that same beat.
+``scan_en`` must be low in functional use. It only forces the clock gates open.
 
 Input stream
 ------------

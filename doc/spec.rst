@@ -189,11 +189,11 @@ Schedule
 The array runs a modulo schedule. A new record enters every S = 6 cycles
 (``MULT_COUNT`` = 14), and each (phase, multiplier) slot computes one fixed product
 of the record at one fixed level, so several records are in flight at different
-levels. A multiplier has M = 3 stages: operand register to two partial products,
-their sum, then rounding and saturation into the product register. The reduction
-tree adds a level's products in the next cycle into a term register, so a level's
-results are ready four cycles after its operands and the next level can issue one
-cycle later.
+levels. A multiplier has M = 3 stages: a radix-4 Booth array with a carry-save tree
+into sum and carry registers, then their 41-bit sum, then rounding and saturation
+into the product register. The reduction tree adds a level's products in the next
+cycle into a term register, so a level's results are ready four cycles after its
+operands and the next level can issue one cycle later.
 
 The first synthesis, with 16 multipliers and S = 5, gave 92,764 cells (see
 ``runs/``), far above the plan's estimate of 50,000. Of the counts that the plan
@@ -236,16 +236,22 @@ multipliers over a modulo schedule, rather than giving each product its own, fol
 the resource-shared multi-cycle multipliers of the thesis on multi-cycle integer
 multipliers (chapter IV, Conclusion, where a fractional rate such as 3.5 products a cycle is met
 by sharing). We keep full-rate pipelined multipliers and share them by phase,
-because every operand register changes every cycle here. Each multiplier splits
-B into a low byte and a signed high part, forms the two narrower partial products
-in its first stage and adds them in the second. This is the decomposition of a
-multiplier into smaller ones in the paper on a Karatsuba-based decimal multiplier
-(section II, Karatsuba's algorithm), used here only to cut the first stage's depth. Sign extension of
-two's-complement partial products follows the matrix-vector multiplier thesis
-(section 2.1.4), and a level's products that share a sum are reduced as the dot
-products of its section 2.2. The 84 slots of 14 multipliers leave 11 idle. Level 8
-waits for a free slot up to cycle 52, one cycle later than the five-cycle schedule
-of 16 multipliers.
+because every operand register changes every cycle here. Each multiplier recodes
+B in radix 4 (Booth), selects nine partial products of A and compresses them in a
+carry-save tree in its first stage, so that only one carry-propagate add remains
+for the second. Partial-product generation, selection and compression follow the
+stages of the matrix-vector multiplier thesis (sections 2.1.1 to 2.1.3), and the
+sign extension of two's-complement partial products its section 2.1.4. The
+reduction trees add a level's products as the dot products of its section 2.2,
+with one carry-save level per addend beyond two and one carry-propagate add.
+The first version split B into a low byte and a signed high part, after the
+decomposition into smaller multipliers in the paper on a Karatsuba-based decimal
+multiplier (section II, Karatsuba's algorithm). Its second stage also carried the
+rounding offset and missed setup by 260 ps after placement, so the Booth array
+replaced it (``runs/flow/02_first_placement.rst``).
+
+The 84 slots of 14 multipliers leave 11 idle. Level 8 waits for a free slot up to
+cycle 52, one cycle later than the five-cycle schedule of 16 multipliers.
 
 Memory reads
 ~~~~~~~~~~~~
@@ -312,8 +318,9 @@ Cycle   Event
 48      dt registered
 47-52   level 8 issues (14, 8, 6, 4, 1 and 3 products)
 51-56   Jacobian entries in term registers
-57      block shift sh registered, entries captured
-58      mantissas registered
+57      block shift sh registered, entries whose term registers are
+        overwritten early captured
+57-59   each beat's mantissas rounded in the cycle before the beat leaves
 59      beat 0 valid on m_axis
 60      beat 1
 61      beat 2 (last beat)

@@ -358,7 +358,7 @@ package rpu_pkg;
   localparam int EXTRA_COUNT = 10;
 
   // term(t) = {tau, width, extra, four signed multiplier fields}; a field is
-  // {used, negative, multiplier[3:0]}.
+  // {used, negative, multiplier[3:0]}, and the used fields come first.
   function automatic logic [5:0] term_operand(input int mult, input bit negative);
     return 6'(32 + (negative ? 16 : 0) + mult);
   endfunction

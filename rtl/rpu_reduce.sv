@@ -52,6 +52,19 @@ module rpu_reduce
     return index;
   endfunction
 
+  function automatic int product_count(input int index);
+    logic used;
+    int   count;
+    count = 0;
+    for (int position = 0; position < 4; position++) begin
+      used = 1'(term_field(index, position) >> 5);
+      if (used) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int negative_count(input int index);
     logic [1:0] flags;    // used, negative
     int         count;
@@ -74,68 +87,96 @@ module rpu_reduce
     localparam int WIDTH = term_width(t);
     localparam int SUM_BITS = WIDTH + 3;   // four products and an addend no wider than the term
     localparam int HIGH_BITS = SUM_BITS - WIDTH + 1;
+    localparam int PRODUCTS = product_count(t);
+    localparam bit HAS_EXTRA = term_extra(t) != EXTRA_NONE;
+    localparam int ROWS = PRODUCTS + (HAS_EXTRA ? 1 : 0);
+    localparam int ROW_SLOTS = ROWS < 2 ? 2 : ROWS;
+    localparam bit PLUS_ONE = negative_count(t) != 0;
 
     if (sum_owner(t) != t) begin : shared
       assign sum_low[t] = '0;
       assign sum_overflow[t] = 1'b0;
       assign sum_sign[t] = 1'b0;
     end else begin : adder
-      // Addends in carry-save form: a negated product enters inverted, and the
-      // ones that complete its negation form the last row.
-      logic [5:0][SUM_BITS-1:0] row;
+      // Products come first and the extra addend last. A negated product enters
+      // inverted, and the one that completes its negation goes into the free low
+      // bit of the first carry row, or into the final add when there is no
+      // compression. The table has at most one negated product per term.
+      logic [ROW_SLOTS-1:0][SUM_BITS-1:0] row;
 
-      assign row[0] = SUM_BITS'(extra[term_extra(t)]);
-      assign row[5] = SUM_BITS'(negative_count(t));
+      for (genvar r = 0; r < ROW_SLOTS; r++) begin : addend
+        if (r < PRODUCTS) begin : product_row
+          localparam logic [5:0] FIELD = term_field(t, r);
 
-      for (genvar position = 0; position < 4; position++) begin : operand
-        localparam logic [5:0] FIELD = term_field(t, position);
-
-        if (!FIELD[5]) begin : unused
-          assign row[1+position] = '0;
-        end else if (FIELD[4]) begin : negative
-          assign row[1+position] = ~SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
-        end else begin : positive
-          assign row[1+position] = SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
+          if (FIELD[4]) begin : negative
+            assign row[r] = ~SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
+          end else begin : positive
+            assign row[r] = SUM_BITS'($signed(product[FIELD[3:0]][WIDTH-1:0]));
+          end
+        end else if (r == PRODUCTS && HAS_EXTRA) begin : extra_row
+          assign row[r] = SUM_BITS'(extra[term_extra(t)]);
+        end else begin : empty_row
+          assign row[r] = '0;
         end
       end
 
-      // 3:2 COMPRESSION, SIX ROWS TO TWO
-      logic [SUM_BITS-1:0] first_sum;
-      logic [SUM_BITS-1:0] first_carry;
-      logic [SUM_BITS-1:0] second_sum;
-      logic [SUM_BITS-1:0] second_carry;
-      logic [SUM_BITS-1:0] third_sum;
-      logic [SUM_BITS-1:0] third_carry;
+      // 3:2 COMPRESSION, ONE LEVEL PER ROW BEYOND TWO
       logic [SUM_BITS-1:0] final_sum;
       logic [SUM_BITS-1:0] final_carry;
 
-      assign first_sum = row[0] ^ row[1] ^ row[2];
-      assign first_carry = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-      assign second_sum = row[3] ^ row[4] ^ row[5];
-      assign second_carry = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
-      assign third_sum = first_sum ^ first_carry ^ second_sum;
-      assign third_carry = ((first_sum & first_carry) | (first_sum & second_sum) | (first_carry & second_sum)) << 1;
-      assign final_sum = third_sum ^ third_carry ^ second_carry;
-      assign final_carry = ((third_sum & third_carry) | (third_sum & second_carry) | (third_carry & second_carry)) << 1;
+      if (ROWS <= 2) begin : direct
+        assign final_sum = row[0];
+        assign final_carry = row[1];
+      end else begin : compressed
+        logic [ROWS-3:0][SUM_BITS-1:0] level_sum;
+        logic [ROWS-3:0][SUM_BITS-1:0] level_carry;
+
+        assign level_sum[0] = row[0] ^ row[1] ^ row[2];
+        assign level_carry[0] = (((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1) | SUM_BITS'(PLUS_ONE);
+
+        for (genvar level = 1; level <= ROWS - 3; level++) begin : chain
+          assign level_sum[level] = level_sum[level-1] ^ level_carry[level-1] ^ row[level+2];
+          assign level_carry[level] = ((level_sum[level-1] & level_carry[level-1]) | (level_sum[level-1] & row[level+2]) | (level_carry[level-1] & row[level+2])) << 1;
+        end
+
+        assign final_sum = level_sum[ROWS-3];
+        assign final_carry = level_carry[ROWS-3];
+      end
 
       // CARRY-PROPAGATE ADD
       // The high bits are added both ways ahead of the carry out of the low part,
       // so overflow and sign are ready with that carry.
-      logic [WIDTH-1:0]     low;
+      logic [WIDTH-2:0]     low;
+      logic                 low_carry;
       logic [HIGH_BITS-1:0] high_without;
       logic [HIGH_BITS-1:0] high_with;
       logic                 overflow_without;
       logic                 overflow_with;
 
-      assign low = {1'b0, final_sum[WIDTH-2:0]} + {1'b0, final_carry[WIDTH-2:0]};
+      if (ROWS <= 2 && PLUS_ONE) begin : subtract
+        // final_sum + final_carry + 1 is formed as final_sum - ~final_carry, which
+        // needs no carry-in adder.
+        logic [WIDTH-1:0] difference;
+
+        assign difference = {1'b0, final_sum[WIDTH-2:0]} - {1'b0, ~final_carry[WIDTH-2:0]};
+        assign low = difference[WIDTH-2:0];
+        assign low_carry = ~difference[WIDTH-1];
+      end else begin : add
+        logic [WIDTH-1:0] total;
+
+        assign total = {1'b0, final_sum[WIDTH-2:0]} + {1'b0, final_carry[WIDTH-2:0]};
+        assign low = total[WIDTH-2:0];
+        assign low_carry = total[WIDTH-1];
+      end
+
       assign high_without = final_sum[SUM_BITS-1:WIDTH-1] + final_carry[SUM_BITS-1:WIDTH-1];
       assign high_with = final_sum[SUM_BITS-1:WIDTH-1] + final_carry[SUM_BITS-1:WIDTH-1] + HIGH_BITS'(1);
       assign overflow_without = (high_without != '0) && (high_without != '1);
       assign overflow_with = (high_with != '0) && (high_with != '1);
 
-      assign sum_low[t] = SUM_WIDTH'(low[WIDTH-2:0]);
-      assign sum_overflow[t] = low[WIDTH-1] ? overflow_with : overflow_without;
-      assign sum_sign[t] = low[WIDTH-1] ? high_with[HIGH_BITS-1] : high_without[HIGH_BITS-1];
+      assign sum_low[t] = SUM_WIDTH'(low);
+      assign sum_overflow[t] = low_carry ? overflow_with : overflow_without;
+      assign sum_sign[t] = low_carry ? high_with[HIGH_BITS-1] : high_without[HIGH_BITS-1];
     end
   end
 

@@ -45,6 +45,10 @@ module rpu_stream_decoder (
     localparam logic [3:0] TYPE_LANDMARK = 4'd2;
     localparam logic [3:0] TYPE_OBS      = 4'd3;
 
+    localparam int HELD     = 0;  // batch state outcomes
+    localparam int RELEASED = 1;
+    localparam int QUIET    = 2;
+
     typedef enum logic [2:0] {
         HEADER,
         POSE_A,
@@ -124,7 +128,7 @@ module rpu_stream_decoder (
     logic [1:0]    defer_q;
     logic [1:0]    defer_now;
     logic          release_q;       // the last beat of a pose packet was taken
-    logic [1:0][1:0] start_choice;  // by outcome of the pose packet's last beat
+    logic [2:0][1:0] start_choice;  // by outcome
 
     logic          obs_header;
     logic          obs_end;
@@ -145,14 +149,14 @@ module rpu_stream_decoder (
     logic          run_buf_now;
     logic [1:0]    runnable_now;
 
-    logic [1:0][1:0] loading_next;
-    logic [1:0][1:0] loaded_next;
-    logic [1:0][1:0] started_next;
-    logic [1:0][1:0] armed_next;
-    logic [1:0][1:0] running_next;
-    logic [1:0][1:0][8:0] length_next;
-    logic [1:0][1:0] runnable_next;
-    logic [1:0]      older_next;
+    logic [2:0][1:0] loading_next;
+    logic [2:0][1:0] loaded_next;
+    logic [2:0][1:0] started_next;
+    logic [2:0][1:0] armed_next;
+    logic [2:0][1:0] running_next;
+    logic [2:0][1:0][8:0] length_next;
+    logic [2:0][1:0] runnable_next;
+    logic [2:0]      older_next;
 
     // INPUT COPIES
     // A beat that waits with tready low is held by the sender, so the copy taken
@@ -238,8 +242,8 @@ module rpu_stream_decoder (
                               ((streaming || state_q == PAIR) & tready_q & ~port_enable);
     assign ready_until_last = streaming & ready;
     assign ready_on_valid   = (state_q == PAIR) && !tready_q;
-    assign table_free       = ~(|started_next[0]) & ~(|running_next[0]);
-    assign buffer_free      = ~started_next[0] & ~running_next[0];
+    assign table_free       = ~(|started_next[QUIET]) & ~(|running_next[QUIET]);
+    assign buffer_free      = ~started_next[QUIET] & ~running_next[QUIET];
     assign admit_flags      = {4{header_wait}} & {buffer_free, table_free, 1'b1};
 
     assign offered_type  = s_axis_tdata[3:0];
@@ -363,8 +367,10 @@ module rpu_stream_decoder (
     //
     // The last beat of a pose packet is the only stream event that changes the
     // batch state in its own cycle, through the starts that it releases. The
-    // registers below take the state for both outcomes, and release_q, the one
-    // flop that the port reaches, selects between them after the edge.
+    // registers below take the state for both outcomes, HELD and RELEASED, and
+    // release_q, the one flop that the port reaches, selects between them after
+    // the edge. A third outcome, QUIET, has no stream event and serves the
+    // admission of a waiting header.
     assign table_now     = table_active_q & ~release_q;
     assign defer_now     = release_q ? 2'b00 : defer_q;
     assign started_now   = started_q[release_q];
@@ -375,8 +381,9 @@ module rpu_stream_decoder (
     assign packet_end      = beat_last_q & (header_take | pair_take);
     assign table_open      = (table_now | (header_take & header_table)) & ~packet_end;
     assign start_pending   = start_req | defer_now;
-    assign start_choice[0] = start_pending & {2{~table_open}};
-    assign start_choice[1] = start_pending;
+    assign start_choice[HELD]     = start_pending & {2{~table_open}};
+    assign start_choice[RELEASED] = start_pending;
+    assign start_choice[QUIET]    = start_pending & {2{~table_now}};
 
     // OBSERVATION PACKET END
     assign obs_header   = header_take & header_obs;
@@ -390,7 +397,7 @@ module rpu_stream_decoder (
     assign runnable_now = loaded_q & started_now;
 
     always_comb begin
-        for (int outcome = 0; outcome < 2; outcome++) begin
+        for (int outcome = 0; outcome < 3; outcome++) begin
             loading_next[outcome] = loading_q;
             loaded_next[outcome]  = loaded_q;
             started_next[outcome] = started_now;
@@ -398,7 +405,7 @@ module rpu_stream_decoder (
             running_next[outcome] = running_q;
             length_next[outcome]  = length_q;
             for (int buffer = 0; buffer < 2; buffer++) begin
-                if (obs_header && header_buf == buffer[0]) begin
+                if (outcome != QUIET && obs_header && header_buf == buffer[0]) begin
                     loading_next[outcome][buffer] = 1'b1;
                     loaded_next[outcome][buffer]  = 1'b0;
                     if (armed_now[buffer]) begin
@@ -406,7 +413,7 @@ module rpu_stream_decoder (
                         armed_next[outcome][buffer]   = 1'b0;
                     end
                 end
-                if (obs_end && obs_end_buf == buffer[0]) begin
+                if (outcome != QUIET && obs_end && obs_end_buf == buffer[0]) begin
                     loading_next[outcome][buffer] = 1'b0;
                     if (final_length != 9'd0) begin
                         loaded_next[outcome][buffer] = 1'b1;
@@ -472,14 +479,14 @@ module rpu_stream_decoder (
             release_q      <= pose_end;
             table_active_q <= table_open;
             defer_q        <= start_pending & {2{table_open}};
-            loading_q      <= loading_next[0];
-            loaded_q       <= loaded_next[0];
-            running_q      <= running_next[0];
-            length_q       <= length_next[0];
-            started_q      <= started_next;
-            armed_q        <= armed_next;
-            run_valid_q    <= {|runnable_next[1], |runnable_next[0]};
-            run_buf_q      <= older_next;
+            loading_q      <= loading_next[HELD];
+            loaded_q       <= loaded_next[HELD];
+            running_q      <= running_next[HELD];
+            length_q       <= length_next[HELD];
+            started_q      <= {started_next[RELEASED], started_next[HELD]};
+            armed_q        <= {armed_next[RELEASED], armed_next[HELD]};
+            run_valid_q    <= {|runnable_next[RELEASED], |runnable_next[HELD]};
+            run_buf_q      <= {older_next[RELEASED], older_next[HELD]};
         end
     end
 
