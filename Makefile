@@ -164,3 +164,180 @@ picture: place
 
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/objects/asap7/giraffa_rpu/$(VARIANT) $(STAMPS)
+
+# CLOCK TREE
+CTS_KEY := $(call key,flow/cts.mk flow/cts_tree.tcl flow/cts_repair.tcl constraints/flow.sdc,$(PLACE_KEY))
+
+.PHONY: cts check-clocks check-clocks-bad
+
+cts: $(STAMPS)/cts-$(CTS_KEY)
+	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SPEF= CLOCK_WIRE_LAYER=M5
+
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	rm -f $(STAMPS)/cts-*
+	$(ORFS) do-cts
+	touch $@
+
+# CLOCK REPORT
+# Insertion delay and skew of each clock at slow, typical and fast, against
+# the sign-off bars: port registers within 5% of the period or 30 ps of the
+# mean, whichever is larger, and clock pin slew at typical within 60 ps.
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_WIRE_LAYER ?=
+CLOCK_PORT_SHARE ?= 0.05
+CLOCK_PORT_FLOOR_PS ?= 30
+CLOCK_SLEW_LIMIT_PS ?= 60
+CLOCK_LOG ?= clock_report
+
+check-clocks:
+	@status=0; \
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG)_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    CLOCK_SDC=$(CURDIR)/constraints/func.sdc CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	    CLOCK_PORT_SHARE=$(CLOCK_PORT_SHARE) CLOCK_PORT_FLOOR_PS=$(CLOCK_PORT_FLOOR_PS) \
+	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_REPORT=$(REPORTS)/$(CLOCK_LOG)_$$corner.txt \
+	    > /dev/null || status=1; \
+	  grep -E "^(PASS|FAIL|CLOCK)|registers:|macro " $(REPORTS)/$(CLOCK_LOG)_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# The report must fail on a 1 ps skew limit and on a database it can't read.
+check-clocks-bad:
+	if $(MAKE) --no-print-directory check-clocks CLOCK_PORT_SHARE=0 CLOCK_PORT_FLOOR_PS=1 \
+	  CLOCK_LOG=clock_report_tight > $(LOGS)/clock_report_tight.log 2>&1; then \
+	  cat $(LOGS)/clock_report_tight.log; echo "clock_report passed a 1 ps limit"; exit 1; \
+	fi
+	grep "^FAIL  clk port registers within 1.0 ps" $(REPORTS)/clock_report_tight_slow.txt
+	if $(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/missing.odb \
+	  CLOCK_LOG=clock_report_missing > $(LOGS)/clock_report_missing.log 2>&1; then \
+	  cat $(LOGS)/clock_report_missing.log; echo "clock_report passed a missing database"; exit 1; \
+	fi
+	grep "^FAIL  clock report did not complete" $(REPORTS)/clock_report_missing_slow.txt
+	@echo "clock_report rejected both bad inputs"
+
+# GLOBAL AND DETAILED ROUTE
+ROUTE_FILES := flow/route.mk flow/route_report.tcl
+GRT_KEY := $(call key,$(ROUTE_FILES),grt $(CTS_KEY))
+ROUTE_KEY := $(call key,$(ROUTE_FILES),route $(GRT_KEY))
+
+.PHONY: grt route
+
+grt: $(STAMPS)/grt-$(GRT_KEY)
+
+$(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	rm -f $(STAMPS)/grt-*
+	$(ORFS) do-5_1_grt
+	touch $@
+
+route: $(STAMPS)/route-$(ROUTE_KEY)
+
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
+	rm -f $(STAMPS)/route-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL DATABASE, REPORT AND GDS
+FINAL_KEY := $(call key,flow/final.mk flow/final_report.tcl,$(ROUTE_KEY))
+
+.PHONY: final
+
+final: $(STAMPS)/final-$(FINAL_KEY)
+
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/final-*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+VIEWS := $(CURDIR)/build/views
+VIEWS_RUN = $(ORFS) run VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+
+.PHONY: views
+
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	for corner in slow typical fast; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$$corner \
+	    VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/func.sdc || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/giraffa_rpu.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/giraffa_rpu.v
+	ls -l $(VIEWS)
+
+# SIGN-OFF
+# Every stage is rebuilt as its inputs require, then the sign-off command
+# and the project's own checks run. All of them run even when one fails.
+SIGNOFF_OUT := build/signoff/full
+
+.PHONY: signoff
+
+signoff: views
+	@status=0; \
+	signoff run signoff/giraffa_rpu.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	for target in check-reset-sim check-scan-sim; do \
+	  if $(MAKE) -n $$target > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	  else \
+	    echo "FAIL  make target $$target is missing"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
+	exit $$status
+
+# FOUR-STATE RESET SIMULATION
+DFT_BUILD := $(CURDIR)/build/dft
+RESET_SIM_BAD := $(DFT_BUILD)/reset_bad
+
+.PHONY: check-reset-sim check-reset-sim-bad check-scan-sim check-scan-sim-bad
+
+check-reset-sim:
+	mkdir -p $(DFT_BUILD)
+	scripts/reset_sim/run.sh $(DFT_BUILD)/reset $(RTL_FILES) 2>&1 | tee $(DFT_BUILD)/reset.log
+
+# The packer's output valid without its reset must leave m_axis_tvalid unknown.
+check-reset-sim-bad:
+	rm -rf $(RESET_SIM_BAD)
+	mkdir -p $(RESET_SIM_BAD)/src
+	cp --parents $(RTL_FILES) $(RESET_SIM_BAD)/src
+	patch -s -p1 -d $(RESET_SIM_BAD)/src < tests/cases/reset_sim_valid_without_reset.patch
+	if scripts/reset_sim/run.sh $(RESET_SIM_BAD)/sim $(addprefix $(RESET_SIM_BAD)/src/,$(RTL_FILES)) \
+	  > $(RESET_SIM_BAD)/check.log 2>&1; then \
+	  cat $(RESET_SIM_BAD)/check.log; echo "the reset simulation passed a valid without reset"; exit 1; \
+	fi
+	grep -E "^(UNKNOWN|RESET SIM)" $(RESET_SIM_BAD)/check.log
+	grep -q "^UNKNOWN m_axis_tvalid" $(RESET_SIM_BAD)/check.log
+	grep -q "^RESET SIM FAIL: [0-9]* of [0-9]* samples" $(RESET_SIM_BAD)/check.log
+	@echo "the reset simulation rejected the valid without reset"
+
+# SCAN SHIFT SIMULATION
+SCAN_SIM_STAGE ?= 6_final
+SCAN_SIM_WORK = $(DFT_BUILD)/scan/$(VARIANT)-$(SCAN_SIM_STAGE)
+
+check-scan-sim:
+	mkdir -p $(DFT_BUILD)/scan
+	scripts/scan_sim/run.sh $(RESULTS)/$(SCAN_SIM_STAGE).odb $(RESULTS)/scan_chains.txt $(SCAN_SIM_WORK) \
+	  2>&1 | tee $(SCAN_SIM_WORK).log
+
+# One broken link in chain 5 must fail that chain alone.
+check-scan-sim-bad:
+	mkdir -p $(DFT_BUILD)/scan
+	if SCAN_SIM_EDIT=$(CURDIR)/tests/cases/scan_sim_broken_link.tcl scripts/scan_sim/run.sh \
+	  $(RESULTS)/$(SCAN_SIM_STAGE).odb $(RESULTS)/scan_chains.txt $(SCAN_SIM_WORK)-bad \
+	  > $(SCAN_SIM_WORK)-bad.log 2>&1; then \
+	  cat $(SCAN_SIM_WORK)-bad.log; echo "the scan simulation passed a broken chain"; exit 1; \
+	fi
+	grep -E "^(edit:|TRACE|FAIL|SCAN SIM)" $(SCAN_SIM_WORK)-bad.log
+	grep -q "^FAIL  chain  5 " $(SCAN_SIM_WORK)-bad.log
+	grep -q "^SCAN SIM FAIL: 1 of " $(SCAN_SIM_WORK)-bad.log
+	@echo "the scan simulation rejected the broken chain"

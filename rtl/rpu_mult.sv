@@ -46,14 +46,17 @@ module rpu_mult
   // Each row's sign extension is folded into constant bits above it (s s ~s over
   // row 0, 1 ~s over the others), and the +1 that completes a negation sits in the
   // free bits below the next row.
-  logic [ROWS-1:0][PRODUCT_WIDTH-1:0] row;
+  logic [PRODUCT_WIDTH-1:0] row [ROWS];
 
+  logic [ROW_WIDTH-1:0] partial_row;
   always_comb begin
-    row = '0;
+    partial_row = '0;
+    for (int r = 0; r < ROWS; r++) row[r] = '0;
     for (int i = 0; i < DIGITS; i++) begin
+      partial_row = partial[i];
       for (int k = 0; k < ROW_WIDTH; k++) begin
         if (2 * i + k < PRODUCT_WIDTH) begin
-          row[i][2*i+k] = partial[i][k];
+          row[i][2*i+k] = partial_row[k];
         end
       end
       if (i == 0) begin
@@ -62,7 +65,7 @@ module rpu_mult
         row[0][ROW_WIDTH+2] = ~partial[0][ROW_WIDTH-1];
       end else begin
         if (2 * i + ROW_WIDTH < PRODUCT_WIDTH) begin
-          row[i][2*i+ROW_WIDTH] = ~partial[i][ROW_WIDTH-1];
+          row[i][2*i+ROW_WIDTH] = ~partial_row[ROW_WIDTH-1];
         end
         if (2 * i + ROW_WIDTH + 1 < PRODUCT_WIDTH) begin
           row[i][2*i+ROW_WIDTH+1] = 1'b1;
@@ -156,7 +159,8 @@ module rpu_mult
   // every bit below s - 1 is zero. The saturation test looks at the shifted bits
   // and the round-up alone, so it does not wait for the increment.
   logic signed [EXTENDED_WIDTH-1:0]  extended;
-  logic [S-1:0][RESULT_WIDTH-1:0]    class_result;
+  wire [S-1:0][RESULT_WIDTH-1:0]    class_result;
+  logic [S-1:0][RESULT_WIDTH-1:0] class_value;
   logic [S-1:0]                      class_saturated;
 
   assign extended = EXTENDED_WIDTH'($signed(sum_q));
@@ -204,17 +208,18 @@ module rpu_mult
 
       always_comb begin
         if (!select_q) begin
-          class_result[p] = '0;
+          class_value[p] = '0;
         end else if (fits) begin
-          class_result[p] = RESULT_WIDTH'($signed(rounded));
+          class_value[p] = RESULT_WIDTH'($signed(rounded));
         end else if (extended[EXTENDED_WIDTH-1]) begin
-          class_result[p] = RESULT_WIDTH'(-(64'sd1 <<< (WIDTH - 1)));
+          class_value[p] = RESULT_WIDTH'(-(64'sd1 <<< (WIDTH - 1)));
         end else begin
-          class_result[p] = RESULT_WIDTH'((64'sd1 <<< (WIDTH - 1)) - 1);
+          class_value[p] = RESULT_WIDTH'((64'sd1 <<< (WIDTH - 1)) - 1);
         end
       end
 
       assign class_saturated[p] = select_q & ~fits;
+      assign class_result[p] = class_value[p];
     end
   end
 

@@ -204,12 +204,12 @@ module rpu_stream_decoder (
             end
             POSE_A: begin
                 if (pose_beat) begin
-                    state_d = s_axis_tlast ? HEADER : POSE_B;
+                    state_d = stream_state_t'(s_axis_tlast ? HEADER : POSE_B);
                 end
             end
             POSE_B: begin
                 if (pose_beat) begin
-                    state_d = s_axis_tlast ? HEADER : POSE_A;
+                    state_d = stream_state_t'(s_axis_tlast ? HEADER : POSE_A);
                 end
             end
             PAIR: begin
@@ -396,8 +396,8 @@ module rpu_stream_decoder (
     // sequencer's accept and finish.
     assign runnable_now = loaded_q & started_now;
 
-    always_comb begin
-        for (int outcome = 0; outcome < 3; outcome++) begin
+    for (genvar outcome = 0; outcome < 3; outcome++) begin : g_outcome
+        always_comb begin
             loading_next[outcome] = loading_q;
             loaded_next[outcome]  = loaded_q;
             started_next[outcome] = started_now;

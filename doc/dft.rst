@@ -1,0 +1,185 @@
+Scan and reset checks
+=====================
+
+Giraffa-RPU has full scan with muxed-D scan flops and twelve chains, one clock
+domain per chain. The scan ports stand in the RTL from the start, so their pins
+are placed with the others, and the flow turns every flop into a scan flop and
+stitches the chains by database edits. Two scripts of our own check what the
+sign-off command does not: a scan shift simulation of the stitched netlist and a
+four-state simulation of the RTL that shows no control output unknown after reset.
+
+Scan architecture
+-----------------
+
+After the floorplan, ``flow/scan_swap.tcl`` rebuilds every DFFHQN as the SDFH of
+the same drive under the same name, with SE on ``scan_en``. After global placement
+``flow/scan_stitch.tcl`` orders and connects the chains and writes their order to
+``scan_chains.txt`` in the results folder.
+
+======================  ========  ======  =============
+Chain                   Clock     Length  End to end
+======================  ========  ======  =============
+0                       ``hclk``  183     inverting
+1, 4, 8                 ``clk``   730     not inverting
+2, 3, 5 to 7, 9 to 11   ``clk``   731     inverting
+======================  ========  ======  =============
+
+The lengths are those of the placed database of variant ``base`` (8,221 scan
+flops in all). Chain 0 holds every ``hclk`` flop. The ``clk`` flops are sorted
+from west to east and cut into eleven equal slices, one a chain, so every chain
+stays well under the limit of about 1,000 flops. Inside a slice the chain runs
+through 5.4 um bands in alternating directions. A flop's clock is found by
+tracing its clock pin back through buffers and clock gates to the port. The
+first stage of an ``rpu_sync`` is moved away from the end of its chain, so that
+no chain ends on a flop that takes data from the other clock.
+
+In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Every SDFH then takes
+SI, and the five clock gates (sequencer, operands, array, reduction, packer) are
+held open through their SE pins, so the flops behind them shift with the rest.
+
+Inversion and lockup latches
+----------------------------
+
+SDFH has only an inverted output, and the stitch connects each QN straight to the
+next SI. Every stage therefore inverts, and a chain inverts end to end when its
+length plus the inverters on its links is odd. The placed database has no
+inverter on any link, so the parity follows the length (table above). Buffers and
+hold cells that later steps put on a link change nothing, and an inverter there
+is counted by the shift simulation.
+
+No chain crosses a clock, so the design has no lockup latch. Every ``clk`` chain
+does mix flops on the ungated tree with flops behind two to five of the clock
+gates, because its slice is cut by location. Shift hold between them rests on
+the balance of the clock tree and is judged by the sign-off timing in ``shift``.
+
+Scan shift simulation
+---------------------
+
+``make check-scan-sim`` simulates the netlist of one database with the chains
+stitched. ``VARIANT`` (default ``base``) and ``SCAN_SIM_STAGE`` (default
+``6_final``) choose the database, for example ``SCAN_SIM_STAGE=3_place``.
+``scripts/scan_sim/run.sh`` does the following:
+
+#. Yosys reads the slow Liberty of the LVT, SLVT and RVT cells of the kit and
+   writes their models into the build folder.
+#. OpenROAD (``scripts/scan_sim/netlist.tcl``) reads the database and the chain
+   order. For every flop it walks back from SI through buffers and inverters to
+   the flop or port that drives it, checks that this is the one before it in the
+   chain file, and counts the inverting stages of the chain. It writes the
+   netlist without the taps, fillers and decaps, and a model of each ICG cell
+   used, since read_liberty leaves out the clock gates' state tables.
+#. Verilator (``--binary --timing``) builds ``scripts/scan_sim/scan_tb.sv`` with
+   the netlist, the cell models and the SRAM models of ``tb/models``.
+#. The testbench holds ``scan_en`` at 1, runs both clocks at 10 ns, and drives
+   into every ``scan_in`` a 32-bit marker of the chain number followed by
+   alternating bits over the length of the longest chain. Each ``scan_out`` must
+   show the same bits, inverted where the chain inverts, with a latency of exactly
+   the chain length in clock cycles.
+
+A chain passes when every bit matches and the trace found every link where the
+chain file puts it. Otherwise the line says how many bits were wrong and which
+latency and polarity, within 8 cycles of the expected latency, would have matched.
+The run ends in ``SCAN SIM PASS`` and exits non-zero on any failed chain or on a
+tool, file or time-out that stops it.
+
+Note that the alternating bits alone cannot show a chain that is one stage
+short, because one stage fewer also flips the polarity. The marker shows it.
+Verilator simulates two states, so an undriven SI reads 0 in the simulation. The
+trace reports such a pin as a fault.
+
+We chose Verilator because the shift of the whole netlist runs in under a second,
+against 7 min 18 s in Icarus (12 s to compile). Its C++ is compiled without
+optimization, which took the build from about 6 minutes to 2.
+
+Reset simulation
+----------------
+
+``make check-reset-sim`` runs ``scripts/reset_sim/reset_tb.sv`` on the RTL in
+Icarus (``iverilog -g2012``), with the SRAM models of ``tb/models`` and the
+behavioural ICG model ``scripts/reset_sim/icg_model.v``. Every flop and memory
+word starts unknown. Both clocks run at their functional periods (1.0 and 2.5 ns),
+``scan_en`` is 0, the streams are idle and ``m_axis_tready`` is high.
+
+The sequence is:
+
+#. Both resets from power-up for 20 ``clk`` cycles, then released.
+#. A STATUS read in the first ``hclk`` cycle after the release, and an ID and a
+   STATUS read 40 cycles later.
+#. ``rst_n`` alone for about 10 ``clk`` cycles, with a STATUS read during it, one
+   in the first cycle after it and one 40 ``hclk`` cycles later.
+#. ``hresetn`` alone for 4 ``hclk`` cycles, with a STATUS read in the first cycle
+   after it, and an ID and a STATUS read 40 cycles later.
+
+From the first release to the end, ``s_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``scan_out`` are sampled at every falling edge of ``clk``,
+and ``ahb_hreadyout`` and ``ahb_hresp`` at every falling edge of ``hclk``.
+``ahb_hrdata`` is sampled in the data phase of every read. Any unknown bit fails
+the run, as does an ID other than 0x52505531 or an assertion of the RTL. The run
+ends in ``RESET SIM PASS``, and exits non-zero on a failure or when Icarus cannot
+compile or run the design.
+
+Results
+-------
+
+Scan shift simulation on ``3_place.odb`` of variant ``base`` (74,177 cells and
+6 macros in the netlist), with 2 threads:
+
+==================  ==============================================================
+Item                Result
+==================  ==============================================================
+Trace               12 chains, every link as in ``scan_chains.txt``, no inverter
+                    on any link
+Shift               12 of 12 chains pass, 763 bits each at a latency of 183, 730
+                    or 731 cycles
+Run time            2 min 9 s and 2 min 26 s in two runs (the shift 0.6 s)
+==================  ==============================================================
+
+``make check-scan-sim-bad`` sources ``tests/cases/scan_sim_broken_link.tcl`` into
+the netlist step. It connects the SI of the 301st flop of chain 5 to the SI net of
+the 300th, so the chain skips one stage. The run then gives::
+
+    TRACE chain 5: SI of u_operands.world_q\[289\]$_DFFE_PP_ comes from u_operands.world_q\[298\]$_DFFE_PP_, not u_operands.world_q\[291\]$_DFFE_PP_
+    FAIL  chain  5   731 flops, 17 of 763 bits wrong, trace faults, the pattern leaves at latency 730, not inverted
+    SCAN SIM FAIL: 1 of 12 chains
+
+and the other eleven chains pass.
+
+The reset simulation cannot run on the current RTL, because Icarus 13.0 stops at
+elaboration on these constructs:
+
+=============================  =========  ==============================================
+File                           Lines      Construct
+=============================  =========  ==============================================
+``rtl/rpu_stream_decoder.sv``  207, 212   ``state_d = s_axis_tlast ? HEADER : POSE_B``,
+                                          a conditional of two enum labels assigned to
+                                          an enum (Icarus asks for a cast)
+``rtl/rpu_stream_decoder.sv``  409 to     ``loading_next[outcome][buffer]`` and the
+                               440        like, two variable indices into a
+                                          two-dimensional packed array
+``rtl/rpu_mult.sv``            56 to 71   ``row[i][2*i+k] = partial[i][k]``, the same
+                                          construct on both sides
+``rtl/rpu_mult.sv``            170, 207   ``class_result``, a ``logic`` array driven by
+                                          ``assign`` in one generate branch and by
+                                          ``always_comb`` in the other
+=============================  =========  ==============================================
+
+Until these are rewritten, ``check-reset-sim`` fails with the compiler's errors,
+and ``check-reset-sim-bad`` fails too, since it can no longer show the failure it
+expects. On a scratch copy of the RTL with only these lines rewritten (outside the
+repository), the run passed with 1,867 samples and 9 register reads, none unknown.
+STATUS read 0x080 (compute_reset) in the first cycle after both resets and around
+the compute reset, and 0 otherwise. With ``tests/cases/reset_sim_valid_without_reset.patch``
+applied to that copy, which removes the reset of the packer's output valid, the run
+failed with 363 of 1,867 samples unknown, the first being::
+
+    UNKNOWN m_axis_tvalid = x at 28.0 ns (after both resets)
+
+Open items
+----------
+
+* The reset simulation waits for the four constructs above to be rewritten.
+* The scan shift simulation has run on the placed database only. The default,
+  ``6_final``, does not exist yet.
+* Both simulations use zero delay, so neither judges shift hold or the reset
+  timing.
+* Neither check is among the CI steps. ``make signoff`` runs both.
