@@ -136,7 +136,7 @@ check-flow-bad: bad-database
 	@echo "check_flow rejected the bad database"
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := signoff-design ci-flow signoff-early check-floorplan-bad check-flow-bad
+CI_STEPS := signoff-design check-reset-sim check-reset-sim-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -198,8 +198,10 @@ operands and the next level can issue one cycle later.
 The first synthesis, with 16 multipliers and S = 5, gave 92,764 cells (see
 ``runs/``), far above the plan's estimate of 50,000. Of the counts that the plan
 allows (14, 15, 16, 19 and 20), 14 comes nearest 50,000 cells, so the array has 14
-multipliers and a six-cycle schedule, and the cell estimate is corrected to the
-figure of the synthesis at 14 in ``runs/``. The function is unchanged.
+multipliers and a six-cycle schedule. The function is unchanged, and the cell
+estimate is corrected to about 75,000 (74,920 cells with 8,232 flops at commit
+2ad858b, ``runs/flow/05_placement_committed_rtl.rst``), within the ceiling of
+100,000 in the limits.
 
 All products of one sum issue in the same cycle on different multipliers, so the
 trees never align products of different cycles. The issue cycle tau counts from the

@@ -63,6 +63,15 @@ Area is the standard-cell area without macros, taps and fill.
      - not run
      - not run
      - 74,171 placed, 47.2% utilization, 5.7% SLVT
+   * - ``flow/05_placement_committed_rtl.rst``
+     - 2ad858b
+     - detailed placement with repair
+     - +24.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,920 synthesized, 72,529 placed, 47.1% utilization, 5.5% SLVT
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

@@ -12,7 +12,7 @@ and our own Tcl for floorplan, pins, power grid and scan.
 
 ![Placed layout](runs/giraffa_rpu_placed.png)
 
-The picture is the placed database of the run in `runs/flow/04_placement_with_grid_change.rst`:
+The picture is the placed database of commit 2ad858b (`runs/flow/05_placement_committed_rtl.rst`):
 the six macros along the north edge, the datapath between the pose banks.
 
 ## Targets and measured results
@@ -23,14 +23,14 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS +29.3 ps after placement (ideal clocks, placement parasitics) | `runs/flow/04_placement_with_grid_change.rst` |
+| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS +24.9 ps, TNS 0 after placement (ideal clocks, placement parasitics) | `runs/flow/05_placement_committed_rtl.rst` (2ad858b) |
 | Fabric clock `hclk` | 400 MHz | met after placement | same |
 | Throughput (`record_cycles` vs `schedule_cycles`) | loss < 4% | 6.000 vs 6, 0% | bench `+test=workload` |
 | Schedule length | 4 to 6 cycles | 6 (14 multipliers) | bench `+test=workload` |
 | Latency, observation read to last beat | <= 64 cycles | 61 | bench `+test=workload` |
-| SLVT share | <= 32% of cells | 5.7% | `runs/flow/04_placement_with_grid_change.rst` |
-| Outline | 5:1, 46% start utilization | 410.40 x 82.08 um core, 46.1% | same |
-| Cells | plan 50,000, ceiling 100,000 | 76,463 synthesized | same |
+| SLVT share | <= 32% of cells | 5.5% of 72,529 placed cells | same |
+| Outline | 5:1, 46% start utilization | 409.05 x 81.81 um core, 46.03% | same |
+| Cells | plan 50,000, ceiling 100,000 | 74,920 synthesized (8,232 flops) | same |
 | Hold (SS and FF), routing, DRC, LVS, IR drop | sign-off | not run yet | |
 
 ## Status
@@ -47,8 +47,8 @@ Closed:
 
 Open:
 
-* Setup at the slow corner is met after placement with ideal clocks, on a working-tree
-  copy of the RTL; it is to be repeated on the committed RTL with the clock tree.
+* Setup at the slow corner is met after placement with ideal clocks (+24.9 ps); the
+  clock tree, hold and routed timing are not measured yet.
 * Clock tree, routing, GDS and the full `make signoff` are not built yet.
 * The RTL is not frozen.
 
