@@ -3,9 +3,9 @@ Giraffa-RPU verification
 
 The top-level testbench ``tb/giraffa_rpu_tb.sv`` drives ``giraffa_rpu`` only through
 its ports and checks everything the interface specification defines there. It was
-written from ``spec.rst`` and ``interface.rst``, not from the RTL. Every record that
-leaves ``m_axis`` is compared bit for bit with the reference model, and the stream,
-AHB-Lite and reset rules are checked in every cycle.
+written from the specification and the interface specification, not from the RTL.
+Every record that leaves ``m_axis`` is compared bit for bit with the reference model,
+and the stream, AHB-Lite and reset rules are checked in every cycle.
 
 The bench is built by Verilator (``--binary --timing``) and each run is chosen by a
 ``+test=`` plusarg. ``design.json`` lists the runs, and sign-off runs them with
@@ -34,6 +34,10 @@ The bench has these parts, each an ``always`` block on its own clock:
   Outside a write data phase ``ahb_hwdata``, ``ahb_haddr`` and ``ahb_hsel`` carry
   random values with ``ahb_htrans`` IDLE.
 
+A reset of one cycle is driven on the falling edge of its clock. Driven at the rising
+edge, a one-cycle pulse reached some flops of the flattened netlist that the mutant
+check simulates one edge early, and that run failed with no mutant on.
+
 Checks in every cycle
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -49,6 +53,8 @@ Output data                               every beat equal to the model's, in or
 No stray beat                             no beat outside the batches that the run expects
 Input header                              never taken in the cycle in which it is first
                                           offered
+Scan outputs                              ``scan_out`` low, as the chains are stitched only
+                                          in the layout
 AHB response                              ``ahb_hreadyout`` high and ``ahb_hresp`` low
 Fabric reset                              ``ahb_hrdata`` is 0 while ``hresetn`` is low
 STATUS read                               bits 15:9 zero. With compute_reset, busy and bits
@@ -78,35 +84,65 @@ from ``record_timeline`` of the model. The workload checks S against ``rpu_pkg::
 
 The generator follows the tables as the packets load them, so a batch is computed
 with the tables that the ordering rules give it. The files are rebuilt by
-``python3 model/gen_cases.py`` (seed 2718). ``backpressure`` and ``lazy_ready`` use
-the vectors of ``workload``.
+``python3 model/gen_cases.py`` (seed 2718, about a minute). ``backpressure`` and
+``lazy_ready`` use the vectors of ``workload``.
 
 =================  ======  =======  =======  =========  =========  =====
 Case               Beats   Records  Batches  Conflicts  Saturated  Depth
 =================  ======  =======  =======  =========  =========  =====
 workload           817     597      4        294        0          0
-reset_compute      215     76       3        27         0          0
+reset_compute      443     172      15       75         0          0
 reset_compute_bp   226     80       3        36         0          0
 reset_fabric       88      70       3        30         0          0
 status_poll        68      32       2        14         0          0
-order              174     77       6        34         0          0
-corners            725     216      3        103        79         16
+order              336     167      30       78         8          7
+corners            1160    340      5        141        125        21
 ahb                113     14       2        3          0          0
 packets            261     271      4        116        0          0
 =================  ======  =======  =======  =========  =========  =====
 
 The workload uses all 128 poses and 512 landmarks with random pose IDs. Most other
 cases use 16 poses and 32 landmarks. ``corners`` uses every pose ID and landmarks at
-both ends of the table (0 to 47 and 464 to 511), and its last batch runs on random
-tables, a quarter of whose entries are random over the whole range of every field.
-Its observations are drawn from 8,000 random candidates, as the generator's
-``flag_mix`` describes.
+both ends of the table (0 to 47 and 464 to 511). Its third batch runs on random
+tables, a quarter of whose entries are random over the whole range of every field,
+and its observations are drawn from 30,000 random candidates so that each saturation
+event is the only one of its record, as the generator's ``flag_mix`` describes.
 ``packets`` adds poses 120 to 127 and landmarks 508 to 511.
+
+Constructed records
+~~~~~~~~~~~~~~~~~~~
+
+Some rules of the arithmetic are almost never reached by random observations, so the
+last two batches of ``corners`` (94 and 30 records, each on fresh tables) set the
+values that matter to the LSB. Rotations in these records need not be orthonormal,
+since the formats allow any Q1.14 entry.
+
+* Z at the clamp and at each leading-one position. Both poses are identity
+  rotations and rho is 0.25, so the target translation sets X, Y and Z exactly:
+  Z = -2^22, -1, 0, 1, 255, 256 and 257, 2^b and 2^b - 1 for b = 9 to 22, and
+  2^23 - 1. X and Y are chosen so that X' = rnd(X, 1) at lz = 1 and
+  Y' = rnd(Y, 2) at lz = 0 are ties of both signs.
+* N'[k][i] saturated as the only saturation of its record, for each of the six
+  entries on each side.
+* J_p[k][2] saturated as the only saturation, for both rows and both sides. The
+  three products of the sum stay far inside Q13.18 and only their sum overflows.
+* A mantissa carried past 32,767 and held there, once for each of the 18 entries,
+  with no saturation flag.
+* A negative entry exactly halfway between two mantissas at a block shift of 7 to
+  12, once for each of the 18 entries.
+* Negative product ties at the shifts of 9 (R_a x N') and 7 (N' x rho), for each of
+  those 18 products of level 8, in records whose block shift is zero so that one LSB
+  of a product shows in the mantissa.
+* Each product of levels 1 and 2 that can saturate (d_i x R_t[i][j], t_a[i] x rho
+  and t_t[i] x rho) cut alone on each side, 30 records in the last batch. With the
+  records above and the random ones of the third batch (which cut u and v alone),
+  every product that can saturate alone does so on both sides at least once. The
+  product u x R_t[i][2] overflows only when u itself is cut, so it is never alone.
 
 Runs
 ----
 
-The review findings R1 to R17 are those of ``design_review.rst``. R13 to R17 are the
+The review findings R1 to R17 are those of the design review. R13 to R17 are the
 five cases of its second reading: a receiver that waits for ``tvalid``, a start
 before its observation packet behind a table packet, status after a reset of one
 domain and a start request high when ``rst_n`` falls, a poll right after START, and
@@ -142,8 +178,10 @@ stream ports held while any stage of the reset tree is asserted.
        tables and a batch then run. A START whose request is high when ``rst_n``
        falls, with a landmark packet cut halfway, never runs. A START in the first
        cycles of a compute reset is refused, and a fabric reset clears refused. The
-       buffer is then armed, table packets pass it, and its batch runs. Counters are
-       checked after each reset.
+       buffer is then armed, table packets pass it, and its batch runs. Then twelve
+       short batches, each followed by a SNAPSHOT request that a compute reset cuts
+       0 to 11 ``clk`` cycles later. The copy must hold all four counters of before
+       the reset or all zeros, never the older copy taken during the batch.
      - R1, R3, R15, R17
    * - ``reset_compute_bp``
      - ``rst_n`` alone while a beat has waited 30 cycles with ``tready`` low (beat 0
@@ -164,9 +202,8 @@ stream ports held while any stage of the reset tree is asserted.
      - START followed by a STATUS read in every ``hclk`` cycle, for a loaded buffer
        and for an armed one. The first read shows the pending bit of the buffer,
        some read shows its running bit, and every read up to the last beat shows
-       busy. Busy falls
-       within 16 ``hclk`` and 12 ``clk`` cycles of it, with last_records equal to the
-       batch length, and stays low.
+       busy. Busy falls within 16 ``hclk`` and 12 ``clk`` cycles of it, with
+       last_records equal to the batch length, and stays low.
      - R4, R16
    * - ``order``
      - A dropped packet of type 5. START while a pose packet is halfway: no record
@@ -175,20 +212,28 @@ stream ports held while any stage of the reset tree is asserted.
        sees the old landmarks. START of an empty buffer, then a partial pose packet,
        then its observation packet. START of a running buffer and its next
        observation packet, which waits for the running batch. Both buffers started
-       by one write: buffer 0 runs first.
-     - R5, R14
+       by one write: buffer 0 runs first. A batch made runnable after the last
+       issue of the one before takes the next slot of the phase counter, and a batch
+       from an idle block issues two cycles after its ``tlast``. Eight pairs of
+       batches in which the second becomes runnable in each cycle from 56 to 63
+       cycles after the last issue of the first, each checked against the model's
+       rule (next slot while that record is in flight, else at once). START of
+       buffer 1 during a pose packet and of buffer 0 during a landmark packet, and
+       of both buffers by one write during a pose packet (buffer 0 first).
+     - R5, R6, R14
    * - ``corners``
      - Anchor equal to target, points just in front of and behind the target camera
        (depth flag), points far off-axis and far from the origin (saturation),
        targets 48, 90 and 150 times farther from the point than the anchor (X'
        shifted by 1 and 0, Z saturated), a 600 m baseline (dt saturated), a
        measurement at the edge of its range, pose IDs 0 and 127 and landmark 511.
-       After a compute reset, 128 records on random tables, chosen so that each
-       saturation event is the only one of its record in turn, between records
-       that saturate nothing. The four counters are read by snapshot after each
-       batch, with repeated requests during the first, and after compute resets that
-       cut a snapshot handshake and request it again (all zero).
-     - R9
+       After a compute reset, 128 records on random tables with each saturation
+       event alone, then the two batches of constructed records above. The four counters are read
+       by snapshot after each batch, with repeated requests during the first, and
+       after compute resets that cut a snapshot handshake and request it again (all
+       zero). Last, a fabric reset of one ``hclk`` cycle 0 to 11 cycles after a
+       SNAPSHOT request: the copy and its valid bit read 0 after it.
+     - R9, R15
    * - ``ahb``
      - ID at every size, reads of START, of a fresh SNAPSHOT and of eleven unmapped
        addresses (0). Writes that must not start (RO, unmapped, wrong byte lanes,
@@ -213,10 +258,10 @@ stream ports held while any stage of the reset tree is asserted.
 Figures
 -------
 
-The workload run prints three figures, measured at the ports as ``interface.rst``
-defines them. T is the ``tlast`` handshake cycle of the first observation packet,
-whose start was acknowledged before it ended, and record n issues at
-I = T + 2 + S n. H is the handshake cycle of a record's beat 2.
+The workload run prints three figures, measured at the ports as the interface
+specification (section Measured figures) defines them. T is the ``tlast`` handshake
+cycle of the first observation packet, whose start was acknowledged before it ended,
+and record n issues at I = T + 2 + S n. H is the handshake cycle of a record's beat 2.
 
 ======================  ==================================================  ========
 Line                    Measured as                                         Goal
@@ -232,16 +277,11 @@ Every run also prints ``FIGURE cycles``, its length in ``clk`` cycles.
 Results
 -------
 
-We ran the bench on the RTL with ``MULT_COUNT`` = 14 (S = 6). The specification's
-timeline for that schedule ends at cycle 61, but ``model/rpu_model.py`` still gives
-S = 5 and L = 60, so ``timeline.hex`` holds 5 and 60 and the workload run fails on
-its first timing check::
+All figures below are from the RTL as it stood at the time of the runs, with
+``MULT_COUNT`` = 14.
 
-    ERROR workload ...: the model schedules a record every 5 cycles, rpu_pkg::S is 6
-
-The other ten runs pass. With ``timeline.hex`` set by hand to 6, 61 and 2 in a
-scratch copy (the values of the specification), all eleven runs pass, and they pass
-again under five ``$urandom`` seeds. The workload then prints:
+``signoff run signoff/giraffa_rpu.toml --only lock,design,bench`` passes. The eleven
+runs take 1.1 s of simulation in all, and the workload prints:
 
 =====================  ========  ==========
 Figure                 Value     Goal
@@ -251,49 +291,110 @@ Figure                 Value     Goal
 ``latency_cycles``     61        at most 64
 =====================  ========  ==========
 
-On the same scratch copy, ``signoff run --only design,bench,coverage,mutants`` gave:
+Mutants
+~~~~~~~
 
-==========================  ==========================================
-Check                       Result
-==========================  ==========================================
-design                      14 of 14 items
-bench                       11 runs pass, 0.43 s of simulation in all
-coverage, lines             99.07% (747 of 754)
-coverage, branches          98.48% (323 of 328)
-mutants, all                26 of 30 caught (86.7%, bar 85%)
-mutants, control            17 of 20 caught (85%, bar 70%)
-==========================  ==========================================
+``signoff run signoff/giraffa_rpu.toml --only mutants`` was run on the default draw
+and with ``--seed 2`` and ``--seed 3``. Before the new records and runs described
+above, the default draw caught 25 of 30 and 17 of 20.
 
-The surviving mutants are these. None made any run fail under three seeds.
+=============  ===============  =================
+Draw           All (bar 26)     Control (bar 14)
+=============  ===============  =================
+default        27 of 30         17 of 20
+``--seed 2``   27 of 30         19 of 20
+``--seed 3``   29 of 30         18 of 20
+=============  ===============  =================
 
-* ``rpu_mult``: bit 13 of the zero test of operand A stuck at 0 in multiplier 11.
-  It changes a product only when A is exactly 2^13 and the product is a rounding tie.
-* ``rpu_sequencer``: one bit each of two record pipeline registers (``buffer_q[4]``
-  and ``residual_y_q[30]``) inverted. Neither shows at the ports in any run.
-* ``rpu_reduce``: bit 8 of the sum saturation events stuck at 0. The search for
-  records with a single saturation finds none for a Jacobian sum.
-* ``rpu_recip``: the depth flag captured on the wrong phases, ``rpu_pose_store``: a
-  read enable stuck at 1 (pose IDs are held, so a repeated read returns the same
-  word), and ``rpu_ahb_regs``: the snapshot acknowledge not reset by its handshake
-  reset.
+We examined each survivor in the RTL, and in the mutated netlist where the mutation
+sits on a Yosys cell. These change nothing that a port can show:
 
-Each check was seen to fail on a bad input. A flipped bit in ``workload_expect.hex``
-gives ``record 33 beat 1: expected ...fe50, seen ...fe5f``, and one conflict too many
-in ``status_poll_batches.hex`` gives ``counter at 014 after both batches: expected
-15, seen 14``. A scratch stand-in of the block, written only to debug the bench,
-failed the input rate check, the STATUS lane rules and the batch order until it was
-corrected.
+* ``rpu_sequencer``: Q of ``buffer_q[4]`` or ``residual_x_q[13]`` inverted. The
+  mutated flop holds its own inverted output between advances, so it toggles in the
+  five cycles between them and the two inversions cancel at every advance. A freeze
+  stops the clock and keeps the parity.
+* ``rpu_reduce``: bit 8 of the saturation events stuck at 0 in the OR chain after
+  the terms of J_r[0][*]. Only those terms are cut, and a difference of two
+  products of at most 2^28 cannot overflow. The saturating sums J_p[k][2] enter the
+  chain later, and their records keep the flag.
+* ``rpu_operand_network``: the hold path of ``delta_saturated_q`` stuck at 0. The
+  flag is read in the cycle after it is written, before the hold path acts.
+* ``rpu_recip``: the depth flag taken on the five wrong phases. Z stays in its term
+  register from its write until the sequencer takes the flag, so every phase sees
+  the same Z.
+* ``rpu_pose_store``: the read enable stuck at 1. The extra reads repeat the last
+  pose ID, and every word is used in the cycle that its own read lands.
+* ``rpu_ahb_regs``: the snapshot acknowledge not reset by the compute handshake
+  reset. The acknowledge can then rise only after the port enable has fallen, and
+  both cross through two flops, so the fabric side always sees the compute reset
+  first and ignores it. The status word taken on every cycle of a high request
+  (the word is held while the request is high), and a lost fabric reset of the
+  start request (the command word is reset, so a request left high starts no
+  buffer).
+* ``rpu_reset_tree``: one leaf stuck at 1 in the release term. All leaves are
+  copies of one register.
+* ``rpu_mult``: the overflow test (``low_ones``) of the J_t class stuck at 0, and
+  one bit of the positive limit of a level-8 class inverted. No product of level 8
+  reaches the limits of Q13.18 (a J_t product is below 2^25).
+* ``rpu_stream_decoder``: ``ready_hold`` without its port-enable term. It only
+  keeps ``tready_q`` high while ``port_enable`` masks the port.
 
-Open items:
+Earlier runs of the same draws also left the older-buffer choice of the decoder for
+a start released by the ``tlast`` of a pose packet, a start of buffer 1 released that
+way, the sequencer's ``waiting_q``, the snapshot registers after a fabric reset, the
+packer's clamp and rounding, and saturation flags and rounding of single multipliers.
+The last parts of ``order`` and ``corners`` and the constructed records were added
+for them, and the runs above catch them all.
 
-* The model's timeline (S and L) must follow the specification's six-cycle schedule
-  before the workload run can pass.
-* With random initial values (``+verilator+rand+reset+2``) an assertion in
-  ``rpu_stream_decoder.sv`` fires at 1 ns, before the reset has acted. Sign-off
-  runs the RTL from zeros, so it does not show there.
-* Not reached by any run: the counters' saturation at 2^32 - 1, and three
-  branches of the decoder (``rpu_stream_decoder.sv`` lines 188, 201 and 393 to 397).
-  Lines 393 to 397 choose between two runnable batches, which the ordering rules
-  seem to allow only when both become runnable in one cycle (covered by
-  ``order``).
-* Gate-level runs (``gatesim``) have not been run yet.
+Coverage
+~~~~~~~~
+
+``signoff run signoff/giraffa_rpu.toml --only coverage`` gives 99.23% of lines (771
+of 777) and 98.84% of branches (340 of 344). Not reached:
+
+* ``rpu_stream_decoder.sv``, the ``default`` of the stream state case: no input
+  leads to an unused state code.
+* ``rpu_stream_decoder.sv``, the choice between two runnable buffers by which
+  became runnable first. With one buffer running the other is the only one that
+  can be runnable, so both are runnable only from an idle block, and then the
+  sequencer takes the first at once. The second must become runnable in the next
+  cycle, which depends on the start crossing and is not seen at the ports.
+* The counters' saturation at 2^32 - 1, which no run of this length reaches.
+
+Gate level
+~~~~~~~~~~
+
+``gatesim`` was not run. The synthesized netlist in the flow's results is older than
+the RTL (``rpu_mult.sv`` and ``rpu_stream_decoder.sv`` changed after it), so it would
+not test the current design.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+* A flipped bit in ``workload_expect.hex`` gives ``record 33 beat 1: expected
+  ...fe50, seen ...fe5f``, and one conflict too many in ``status_poll_batches.hex``
+  gives ``counter at 014 after both batches: expected 15, seen 14``.
+* The constructed records fail with one constant bit of the packer's clamp
+  inverted, and with one bit of a multiplier's rounding test stuck at 1 (a
+  mantissa one LSB off in beat 2).
+* The fabric-reset snapshot check fails when the DEPTH copy is reloaded in every
+  cycle (``read 4 of 01c after a fabric reset 0 hclk cycles into a snapshot:
+  0000000f``), and when a snapshot completes on the acknowledge alone.
+* The cut snapshot check fails with one conflict added to the sweep batches in a
+  copy of the vectors (``snapshot cut by a compute reset 6 cycles after its request
+  reads 8 4 0 0, expected 8 5 0 0 or zeros``). Cuts of 0 to 5 cycles gave zeros and
+  cuts of 6 to 11 the counts before the reset.
+* The scan output check fails with ``scan_out`` tied to 1 in a copy of the RTL.
+* The idle-start timing check of ``order`` fails with the sequencer's
+  ``waiting_q`` held at 0 (``batch 19 runnable 60 cycles after the last issue
+  before it: record left in cycle 3637, expected 3641``).
+
+Open items
+~~~~~~~~~~
+
+* With random initial values (``+verilator+rand+reset+2``) all eleven runs pass
+  under ``+verilator+seed+5``, but under seed 6 an assertion of
+  ``rpu_stream_decoder.sv`` (a finish for a buffer that does not run) fires at
+  1 ns, before the reset has acted. Sign-off runs the RTL from zeros, so it does
+  not show there.
+* ``gatesim`` waits for a netlist synthesized from the current RTL.

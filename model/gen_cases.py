@@ -269,6 +269,39 @@ def order(rng):
     case.observations(0, obs[5])
     case.batch(0)
     case.batch(1)
+
+    # A batch made runnable after the last issue of the one before, then two batches
+    # started from an idle block
+    late = split(observation_words(small_scene(rng, 31)), (12, 8, 6, 5))
+    for buffer, entries in zip((0, 1, 0, 1), late):
+        case.observations(buffer, entries)
+        case.batch(buffer)
+
+    # Pairs of a three-record batch and a one-record batch made runnable around its end
+    sweep = observation_words(small_scene(rng, 32))
+    for step in range(8):
+        case.observations(0, sweep[4 * step:4 * step + 3])
+        case.batch(0)
+        case.observations(1, sweep[4 * step + 3:4 * step + 4])
+        case.batch(1)
+
+    # Start of buffer 1 during a pose packet and of buffer 0 during a landmark packet:
+    # each batch sees the new table
+    held = split(observation_words(scene), (9, 7))
+    case.observations(1, held[0])
+    case.poses(0, moved_poses(rng, scene, range(16)))
+    case.batch(1)
+    case.observations(0, held[1])
+    case.landmarks(0, moved_landmarks(rng, scene, range(32)))
+    case.batch(0)
+
+    # Both buffers started during a pose packet: runnable in one cycle, buffer 0 first
+    both = split(observation_words(scene), (6, 5))
+    case.observations(0, both[0])
+    case.observations(1, both[1])
+    case.poses(0, moved_poses(rng, scene, range(16)))
+    case.batch(0)
+    case.batch(1)
     return case
 
 
@@ -387,6 +420,11 @@ def corners(rng):
     case.landmarks(0, landmark_entries)
     case.observations(1, entries)
     case.batch(1)
+    pose_words, landmark_entries, entries = product_batch()
+    case.poses(0, pose_words)
+    case.landmarks(0, landmark_entries)
+    case.observations(0, entries)
+    case.batch(0)
     return case
 
 
@@ -533,79 +571,65 @@ def scale_saturation_records(anchor, landmark_id, first_target):
 
 
 def product_tie_records(rng, first_pose, first_landmark):
-    """Negative products exactly halfway between two results, in level 8.
+    """Negative products of level 8 exactly halfway between two results.
 
-    With the bearing at zero, columns 0 and 1 of R_a reach only J_p[k][0] and J_p[k][1],
-    and R_a[i][j] = -+(256 + 512 q) makes R_a[i][j] N'[k][i] a negative tie at the shift
-    of 9 whenever N'[k][i] is odd. With one pose at the origin, rho = 64 (2 q + 1) makes
-    N'[k][i] rho a negative tie at the shift of 7 for every odd and negative N'[k][i].
+    A product tie moves its entry by one LSB of Q13.18, which shows in the mantissa only
+    when the block shift is zero, so every entry of these records stays below 2^-3. The
+    anchor rotation is small and not orthonormal, the bearing is zero and both poses sit
+    at the origin. Columns 0 and 1 of R_a then reach only J_p[k][0] and J_p[k][1], and
+    R_a[i][j] = -+(256 + 512 q) makes R_a[i][j] N'[k][i] a negative tie at the shift of 9
+    for an odd N'[k][i]. rho = 64 (2 q + 1) makes N'[k][i] rho a negative tie at the
+    shift of 7 for an odd and negative N'[k][i].
     """
     poses = {}
     landmarks = {}
     entries = []
     pose_id = first_pose
     landmark_id = first_landmark
-
-    # R_a x N' ties, one record for each row of N'
-    for row in (0, 1):
-        for _ in range(2000):
-            R_a = [[rng.uniform(-1.0, 1.0) for _ in range(3)] for _ in range(3)]
-            R_t = model.random_rotation(rng)
-            t_a = [rng.uniform(-2.0, 2.0) for _ in range(3)]
-            t_t = [value + rng.uniform(-0.5, 0.5) for value in t_a]
-            table = {pose_id: model.encode_pose(R_a, t_a), pose_id + 1: model.encode_pose(R_t, t_t)}
-            entry = model.encode_landmark(0.0, 0.0, rng.uniform(0.1, 0.5), pose_id)
-            observation = model.observation_entry(landmark_id, pose_id + 1, 0, 0)
-            result = model.record(table, {landmark_id: entry}, observation, 0, 0)
-            scaled = result["N'"][row]
-            if result["saturation"] or result["depth"] or not all(value % 2 for value in scaled):
-                continue
-            R_fixed, t_fixed = model.unpack_pose(table[pose_id])
-            for i in range(3):
-                for j in range(2):
-                    R_fixed[i][j] = -(1 if scaled[i] > 0 else -1) * (256 + 512 * rng.randrange(30))
-            table[pose_id] = model.pose_word(R_fixed, t_fixed)
-            result = model.record(table, {landmark_id: entry}, observation, 0, 0)
-            if result["N'"][row] == scaled and not result["saturation"] and not result["depth"]:
-                break
-        else:
-            raise ValueError(f"no tie record for row {row} of N'")
+    covered = set()
+    wanted = {("p", k, i, j) for k in range(2) for i in range(3) for j in range(2)}
+    wanted |= {("t", k, i) for k in range(2) for i in range(3)}
+    for attempt in range(4000):
+        if covered == wanted:
+            break
+        row = attempt % 2
+        R_t = model.random_rotation(rng)
+        axis = [R_t[i][2] + rng.uniform(-0.1, 0.1) for i in range(3)]
+        R_a = [[0.0, 0.0, 0.004 * axis[i]] for i in range(3)]
+        table = {pose_id: model.encode_pose(R_a, [0.0] * 3),
+                 pose_id + 1: model.encode_pose(R_t, [0.0] * 3)}
+        rho = 64 * (2 * rng.randrange(3) + 1)
+        entry = model.landmark_entry(0, 0, rho, pose_id)
+        observation = model.observation_entry(landmark_id, pose_id + 1, 0, 0)
+        result = model.record(table, {landmark_id: entry}, observation, 0, 0)
+        scaled = result["N'"]
+        R_fixed, t_fixed = model.unpack_pose(table[pose_id])
         for i in range(3):
             for j in range(2):
-                P = R_fixed[i][j] * scaled[i]
-                if P >= 0 or P % 512 != 256:
-                    raise ValueError("R_a x N' is not a negative tie")
-        poses.update(table)
-        landmarks[landmark_id] = entry
-        entries.append(with_measurement(table, landmarks, observation))
-        pose_id += 2
-        landmark_id += 1
-
-    # N' x rho ties, until every entry of N' has had one
-    covered = set()
-    for _ in range(2000):
-        if len(covered) == 6:
-            break
-        R = model.random_rotation(rng)
-        table = {pose_id: model.encode_pose(R, [0.0, 0.0, 0.0])}
-        rho = 64 * (2 * rng.randrange(40, 120) + 1)
-        entry = model.landmark_entry(model.to_fixed(rng.uniform(-1.0, 1.0), 13, 16),
-                                     model.to_fixed(rng.uniform(-1.0, 1.0), 13, 16), rho, pose_id)
-        observation = model.observation_entry(landmark_id, pose_id, 0, 0)
+                R_fixed[i][j] = -(1 if scaled[row][i] > 0 else -1) * (256 + 512 * rng.randrange(2))
+        table[pose_id] = model.pose_word(R_fixed, t_fixed)
         result = model.record(table, {landmark_id: entry}, observation, 0, 0)
-        if result["saturation"] or result["depth"]:
+        if result["saturation"] or result["depth"] or result["sh"] != 0 or result["N'"] != scaled:
             continue
-        ties = {(k, i) for k in range(2) for i in range(3)
-                if result["N'"][k][i] < 0 and result["N'"][k][i] % 2}
+        ties = set()
+        for k in range(2):
+            for i in range(3):
+                for j in range(2):
+                    product = R_fixed[i][j] * scaled[k][i]
+                    if product < 0 and product % 512 == 256:
+                        ties.add(("p", k, i, j))
+                product = scaled[k][i] * rho
+                if product < 0 and product % 128 == 64:
+                    ties.add(("t", k, i))
         if ties - covered:
             covered |= ties
             poses.update(table)
             landmarks[landmark_id] = entry
             entries.append(with_measurement(table, landmarks, observation))
-            pose_id += 1
+            pose_id += 2
             landmark_id += 1
-    if len(covered) != 6:
-        raise ValueError("N' x rho ties not found for every entry")
+    if covered != wanted:
+        raise ValueError(f"product ties missing: {sorted(wanted - covered)}")
     return poses, landmarks, entries
 
 
@@ -847,6 +871,113 @@ def tie_records(rng, first_pose, first_landmark):
         entries.append(with_measurement(poses, landmarks, observation))
         next_pose = target_id + 1
     return poses, landmarks, entries
+
+
+def rotation_saturation_records(anchor, landmark_id, first_target):
+    """d_i x R_t[i][j] saturated as the only saturation of the record, for each product
+    and side.
+
+    On the anchor and landmark of depth_records, d is set through t_t. d_i is 100 and
+    R_t[i][j] is +-1.5, so the product is cut at 128, and the other two rows of
+    column j bring the sum back to its target. The targets give Z = 20, u = 0.5 and
+    v = -0.5.
+    """
+    poses = {}
+    entries = []
+    landmarks = {landmark_id: model.landmark_entry(0, 0, 1 << 10, anchor)}
+    target = first_target
+    wanted = (10.0, -10.0, 20.0)
+    for index in range(3):
+        d = [50.0, 50.0, 50.0]
+        d[index] = 100.0
+        others = [row for row in range(3) if row != index]
+        for column in range(3):
+            for sign in (1, -1):
+                R_t = [[0.0] * 3 for _ in range(3)]
+                for j in range(3):
+                    if j == column:
+                        R_t[index][j] = 1.5 * sign
+                        rest = (wanted[j] - 128.0 * sign) / 50.0
+                    else:
+                        R_t[index][j] = 0.1
+                        rest = (wanted[j] - 10.0) / 50.0
+                    R_t[others[0]][j] = rest / 2
+                    R_t[others[1]][j] = rest / 2
+                # rho t_t with rho = 0.25 gives d = (0, 0, 1) - t_t / 4
+                t_t = [-4.0 * value for value in d]
+                t_t[2] += 4.0
+                poses[target] = fixed_pose(R_t, t_t)
+                table = {anchor: model.pose_word(IDENTITY, [0, 0, 0]), **poses}
+                entry = with_measurement(table, landmarks,
+                                         model.observation_entry(landmark_id, target, 0, 0))
+                result = model.record(table, landmarks, entry, 0, 0)
+                if result["saturated_at"] != [f"{'XYZ'[column]}.{index}"]:
+                    raise ValueError(f"rotation record {index}, {column} saturates at "
+                                     f"{result['saturated_at']}")
+                entries.append(entry)
+                target += 1
+    return poses, entries
+
+
+def translation_saturation_records(first_pose, first_landmark):
+    """t_a[i] x rho or t_t[i] x rho saturated as the only saturation, for each axis and
+    side.
+
+    rho is 1, so a translation of 200 m is cut at 128. For t_a the rotation term of
+    h_w pulls the sum back inside Q7.16. For t_t, h_w sits at 100 m on the same side,
+    so d is 28 m on the other. R_t is the identity, with its Z axis turned towards the
+    point where that lies behind it.
+    """
+    poses = {}
+    landmarks = {}
+    entries = []
+    pose_id = first_pose
+    landmark_id = first_landmark
+    for product in ("h_w", "d"):
+        for index in range(3):
+            for sign in (1, -1):
+                t_a = [0.0, 0.0, 20.0]
+                R_a = [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 0.0]]
+                if product == "h_w":
+                    t_a[index] = 200.0 * sign
+                    R_a[index][2] = -0.5 * sign
+                    point = [0.3, -0.2, 2.0]
+                    point[index] = 2.0 * sign
+                else:
+                    t_a[index] = 100.0 * sign
+                    point = [0.3, -0.2, 20.0]
+                    point[index] = -28.0 * sign
+                world = [R_a[i][2] + max(min(t_a[i], 128.0), -128.0) for i in range(3)]
+                t_t = [world[i] - point[i] for i in range(3)]
+                if product == "d":
+                    t_t[index] = 200.0 * sign
+                R_t = [[1.0, 0.0, 0.0], [0.0, 1.0, 0.0], [0.0, 0.0, 1.0 if point[2] > 0 else -1.0]]
+                table = {pose_id: fixed_pose(R_a, t_a), pose_id + 1: fixed_pose(R_t, t_t)}
+                landmarks[landmark_id] = model.encode_landmark(0.0, 0.0, 1.0, pose_id)
+                entry = with_measurement(table, landmarks,
+                                         model.observation_entry(landmark_id, pose_id + 1, 0, 0))
+                result = model.record(table, landmarks, entry, 0, 0)
+                if result["saturated_at"] != [f"{product}{index}.t"]:
+                    raise ValueError(f"translation record {product}{index} saturates at "
+                                     f"{result['saturated_at']}")
+                poses.update(table)
+                entries.append(entry)
+                pose_id += 2
+                landmark_id += 1
+    return poses, landmarks, entries
+
+
+def product_batch():
+    """Each product of levels 1 and 2 that can saturate, cut alone on each side."""
+    poses = {0: model.pose_word(IDENTITY, [0, 0, 0])}
+    landmarks = {0: model.landmark_entry(0, 0, 1 << 10, 0)}
+    more_poses, rotations = rotation_saturation_records(0, 0, 1)
+    poses.update(more_poses)
+    more_poses, more_landmarks, translations = translation_saturation_records(len(poses), 1)
+    poses.update(more_poses)
+    landmarks.update(more_landmarks)
+    return ([poses[index] for index in range(len(poses))],
+            [landmarks[index] for index in range(len(landmarks))], rotations + translations)
 
 
 def exact_batch(rng):

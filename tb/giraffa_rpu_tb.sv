@@ -1090,7 +1090,129 @@ module giraffa_rpu_tb;
     expect_quiet(200);
     wait_idle(5, "after batch 5");
     check_counters(6, "after six batches");
+
+    // Batch 7 becomes runnable after the last issue of batch 6 and before its last
+    // beat, so it takes the next slot of the running phase counter
+    send(1);
+    wait_packets(13);
+    start_acknowledged(2'b01);
+    expect_batches(6, 7);
+    send(1);
+    wait_packets(14);
+    wait_beats(batch_first[6] + 7);
+    start(2'b10);
+    wait_batch(7);
+    if ((beat_cycle[batch_first[7] + 2] - beat_cycle[batch_end(6) - 1]) % SCHEDULE != 0)
+      fail($sformatf("batch 7 left its first record %0d cycles after the last of batch 6, not a multiple of %0d",
+                     beat_cycle[batch_first[7] + 2] - beat_cycle[batch_end(6) - 1], SCHEDULE));
+    expect_quiet(100);
+    wait_idle(7, "after batch 7");
+
+    // From an idle block the first record issues two cycles after the tlast handshake
+    for (int batch = 8; batch < 10; batch++) begin
+      start_acknowledged(batch == 8 ? 2'b01 : 2'b10);
+      expect_batches(batch, batch);
+      send(1);
+      wait_batch(batch);
+      if (beat_cycle[batch_first[batch] + 2] != packet_tlast[batch + 6] + model_first_issue + model_latency)
+        fail($sformatf("batch %0d from idle: first record left in cycle %0d, expected %0d", batch,
+                       beat_cycle[batch_first[batch] + 2],
+                       packet_tlast[batch + 6] + model_first_issue + model_latency));
+      expect_quiet(100);
+      wait_idle(batch, "after a batch from idle");
+    end
+
+    // A one-record batch made runnable in each cycle around the last beat of a
+    // three-record batch: in flight it waits for the next slot, after it it issues at once
+    for (int step = 0; step < 8; step++) begin
+      int first;
+      longint last_issue;
+      longint aim;
+      first = 10 + 2 * step;
+      start_acknowledged(2'b01);
+      expect_batches(first, first + 1);
+      send(1);
+      wait_packets(17 + 2 * step);
+      last_issue = packet_tlast[16 + 2 * step] + model_first_issue
+                 + longint'(SCHEDULE) * (batch_records(first) - 1);
+      start_acknowledged(2'b10);
+      aim = last_issue + model_latency - 6 + step - 4;
+      while (cycle < aim) @(posedge clk);
+      send(1);
+      wait_batch(first + 1);
+      if (beat_cycle[batch_first[first] + 2] != packet_tlast[16 + 2 * step] + model_first_issue + model_latency)
+        fail($sformatf("batch %0d from idle: first record left in cycle %0d, expected %0d", first,
+                       beat_cycle[batch_first[first] + 2],
+                       packet_tlast[16 + 2 * step] + model_first_issue + model_latency));
+      last_issue = beat_cycle[batch_end(first) - 1] - model_latency;
+      if (beat_cycle[batch_end(first + 1) - 1]
+          != next_issue(last_issue, packet_tlast[17 + 2 * step]) + model_latency)
+        fail($sformatf("batch %0d runnable %0d cycles after the last issue before it: record left in cycle %0d, expected %0d",
+                       first + 1, packet_tlast[17 + 2 * step] + 1 - last_issue,
+                       beat_cycle[batch_end(first + 1) - 1],
+                       next_issue(last_issue, packet_tlast[17 + 2 * step]) + model_latency));
+      expect_quiet(80);
+      wait_idle(first + 1, "after a batch at the end of another");
+    end
+
+    // START of buffer 1 while a pose packet is halfway, then of buffer 0 while a
+    // landmark packet is halfway: no record before the tlast, and the new table
+    for (int batch = 26; batch < 28; batch++) begin
+      send(1);
+      wait_packets(7 + batch + (batch - 26));
+      wait_status(batch == 26 ? 32'h40 : 32'h20, batch == 26 ? 32'h40 : 32'h20, 100,
+                  "buffer not loaded before a table packet");
+      pause_after = 3;
+      send(1);
+      while (beats_in_packet < 3) @(posedge clk);
+      start_acknowledged(batch == 26 ? 2'b10 : 2'b01);
+      expect_batches(batch, batch);
+      clk_cycles(100);
+      if (expect_pointer != batch_first[batch])
+        fail($sformatf("batch %0d ran before the table packet that was being taken ended", batch));
+      pause_after = -1;
+      wait_packets(8 + batch + (batch - 26));
+      wait_batch(batch);
+      expect_quiet(80);
+      wait_idle(batch, "after a start held by a table packet");
+    end
+
+    // Both buffers started by one write during a pose packet: both become runnable
+    // at its tlast, and buffer 0 runs first
+    send(2);
+    wait_packets(38);
+    wait_status(32'h60, 32'h60, 100, "both buffers not loaded");
+    pause_after = 3;
+    send(1);
+    while (beats_in_packet < 3) @(posedge clk);
+    start_acknowledged(2'b11);
+    expect_batches(28, 29);
+    clk_cycles(100);
+    if (expect_pointer != batch_first[28])
+      fail("a batch ran before the pose packet that was being taken ended");
+    pause_after = -1;
+    wait_packets(39);
+    wait_batch(29);
+    expect_quiet(80);
+    wait_idle(29, "after both buffers");
+    check_counters(30, "after the last batch");
   endtask
+
+  // Issue cycle of a batch's first record from the last issue before it and its tlast
+  // handshake: the next slot while that record is in flight, else at once.
+  function automatic longint next_issue(longint last_issue, longint tlast_cycle);
+    longint earliest;
+    longint issue;
+    earliest = tlast_cycle + model_first_issue;
+    issue = last_issue + SCHEDULE;
+    if (earliest > issue) begin
+      if (earliest <= last_issue + model_latency)
+        issue += (earliest - issue + SCHEDULE - 1) / SCHEDULE * SCHEDULE;
+      else
+        issue = earliest;
+    end
+    return issue;
+  endfunction
 
   // Corner records and the counters after each batch and after a compute reset.
   task automatic run_corners();
@@ -1146,6 +1268,15 @@ module giraffa_rpu_tb;
     wait_idle(3, "batch 3");
     check_counters(4, "after batch 3");
 
+    // Each product of levels 1 and 2 that can saturate, cut alone on each side
+    start(2'b01);
+    send(3);
+    expect_batches(4, 4);
+    wait_batch(4);
+    wait_packets(15);
+    wait_idle(4, "batch 4");
+    check_counters(5, "after batch 4");
+
     // Fabric resets of one hclk cycle at each point of a snapshot handshake. The copy
     // and its valid bit read zero after the reset until a new snapshot completes.
     // hresetn changes on the falling edge here, because a one-cycle pulse driven at
@@ -1166,7 +1297,7 @@ module giraffa_rpu_tb;
           fail($sformatf("read %0d of %h after a fabric reset %0d hclk cycles into a snapshot: %h",
                          k, read_addr[first_tag + k], delay, read_data[first_tag + k]));
     end
-    check_counters(4, "after fabric resets");
+    check_counters(5, "after fabric resets");
   endtask
 
   // STATUS.compute_reset follows rst_n within 4 hclk cycles of the edge that samples it
