@@ -36,5 +36,19 @@ The datapath's own placed trial of the same RTL ended at +16.7 ps, and this
 run at +24.9 ps. The margin lies in the reduction trees and moves by 20 to
 50 ps between runs of nearly equal netlists, so it is a thin one.
 
+The worst endpoint groups of the placed database (``report`` of
+``find_timing_paths`` over the 5,000 worst endpoints, grouped by register)::
+
+    count   slack ps  endpoint group
+      129     24.9    u_packer.skid_data_q[]
+      968     34.2    u_reduce.term[].value_q[]
+       33     55.0    u_reduce.term[].saturated_q
+      131     81.9    u_packer.m_axis_tdata[]
+       24     88.6    u_recip.y_scaled[]
+      448    101.2    u_array.multiplier[].u_mult.product[]
+
+The packer's skid buffer and the reduction terms hold the least margin; the
+multipliers keep about 100 ps.
+
 Not run here: clock tree, hold repair, routing, the shift mode and the fast
 corner. Timing uses placement parasitics, ideal clocks and ``func.sdc``.
