@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it, each working concrete cases through it. A second reading
-of the plan added R13 to R17. Every row below was fixed in the plan or the
+of the plan added R13 to R17, and R18 records the schedule change after the
+first synthesis. Every row below was fixed in the plan or the
 specification before the RTL was written, except R10, which needs no change. The
 last column names the testbench run (``tb/giraffa_rpu_tb.sv``, by its
 ``+test=`` plusarg) or the flow run that shows the fix. Test outcomes are kept in
@@ -130,3 +131,14 @@ last column names the testbench run (``tb/giraffa_rpu_tb.sv``, by its
      - The ports are enabled only when the entry register and every stage of the
        tree up to the last leaf have released.
      - ``reset_compute``
+   * - R18
+     - After the first synthesis the array went to 14 multipliers and a six-cycle
+       schedule (R8). The five pose reads of a record could then meet in one bank
+       if two fell on the same phase modulo 6, and level 8 could push the last
+       beat past cycle 64.
+     - high
+     - The specification's read table puts the pose reads on phases 3, 0, 5, 4
+       and 2, and level 8 issues by cycle 52, so the last beat leaves at cycle
+       61. The change was checked against the cases of R5, R6, R7 and R12 again.
+     - ``workload`` (``record_cycles`` 6.000, ``latency_cycles`` 61),
+       ``backpressure``, ``order``
