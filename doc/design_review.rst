@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it, each working concrete cases through it. A second reading
 of the plan added R13 to R17, and R18 records the schedule change after the
-first synthesis. Every row below was fixed in the plan or the
-specification before the RTL was written, except R10, which needs no change. The
+first synthesis. Rows R1 to R17 were fixed in the plan or the specification
+before the RTL was written, except R10, which needs no change, and R18 was
+fixed in the specification before the RTL was changed to it. The
 last column names the testbench run (``tb/giraffa_rpu_tb.sv``, by its
 ``+test=`` plusarg) or the flow run that shows the fix. Test outcomes are kept in
 ``runs/`` and the README, not here.
