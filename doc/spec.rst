@@ -397,3 +397,82 @@ The kit's fakeram7_64x256 model is an empty stub and its fakeram models OR each
 write into the old word, so the project's behavioural models in ``tb/models/``
 replace both for simulation. A write stores the whole word, a read returns the word
 in the next cycle, and a cycle without chip enable holds the read data.
+
+Clocks and resets
+-----------------
+
+=========  =====  ========  ========  ====================  ================
+Clock      Port   func      shift     Setup uncertainty     Hold uncertainty
+=========  =====  ========  ========  ====================  ================
+``clk``    clk    1.000 ns  10 ns     30 ps                 8 ps
+``hclk``   hclk   2.500 ns  10 ns     75 ps                 8 ps
+=========  =====  ========  ========  ====================  ================
+
+The two clocks are asynchronous. Every crossing goes through a two-flop
+``rpu_sync`` and is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
+with ``set_false_path -hold`` (``constraints.rst``). A start crosses from ``hclk``
+to ``clk`` as a four-phase request and acknowledge with its command word held, and
+the ``clk`` side acts only on a rising synchronized request, with its copy of the
+previous request reset to 1. Busy crosses as its own level, set one ``clk`` cycle
+before the acknowledge. The other status bits cross as a held word that a
+four-phase handshake refreshes all the time, and the counters through a snapshot
+request and acknowledge.
+
+Both resets are synchronous and active low, and each may be asserted alone.
+
+* ``rst_n`` is registered at entry and fanned out by a three-stage tree. The stream
+  ports are held low from the entry register until every stage has released, and
+  each clock-gate enable is ORed with its group's reset. A compute reset clears
+  batches, counters and table control, ignores a start request already high, and
+  is shown to software as STATUS.compute_reset while starts are refused.
+* ``hresetn`` drives the fabric registers directly, so the first AHB transfer after
+  it is taken. A fabric reset clears the pending bits and the snapshot, and the
+  compute side finishes its batches while its handshakes return to idle.
+
+What each reset does at the ports is given in ``interface.rst`` (Resets).
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` the scan enable is 0 by case analysis. In
+``shift`` it is 1 and both clocks run at 10 ns, with 3.0 ns of port budget in and out
+(30% of the period). Scan is full and muxed-D: the flow swaps every flop for its scan
+twin after the floorplan and stitches twelve chains by placement after global
+placement, chain 0 for the ``hclk`` domain and chains 1 to 11 for ``clk``, each
+under 1,000 flops, and no chain ends on a synchronizer's first stage. Clock gates
+are ICG cells behind ``rpu_clock_gate`` with their test enable on ``scan_en``, so
+every gated register shifts. The chains and their checks are described in
+``dft.rst``.
+
+Floorplan and power grid
+------------------------
+
+The outline is a rectangle five times as wide as it is tall, sized from the
+synthesized area (cells at their scan-flop area, and macros) for 46% utilization.
+The six macros stand in one row along the north edge in the order
+``u_obs_buf0``, ``u_lm_bank0``, ``u_pose_bank0``, centre, ``u_pose_bank1``,
+``u_lm_bank1``, ``u_obs_buf1``, with their pin edges facing the centre (west group
+MY, east group R0). The datapath sits in the centre between the pose banks, the
+decoder under the input pins on the north edge and the packer over the output pins
+on the south edge, and the fabric side at the west end. The grid has M1 and M2
+rails, M5 and M6 straps at 5.4 um, M7 straps under the M9 straps, and main straps on
+M8 and M9, whose M9 straps are the supply pins. The sizes are derived in
+``floorplan.rst``, which the project's floorplan check holds to these targets.
+
+Margins
+-------
+
+=====================================  ====================================================
+Margin                                 Value and reason
+=====================================  ====================================================
+Latency                                3 cycles (61 of 64), the room for one more stage
+Setup after placement, SS              +24.9 ps with ideal clocks on the committed RTL
+                                       (``runs/flow/05_placement_committed_rtl.rst``); the
+                                       clock tree and routing are still to take their share
+SRAM hold                              about 50 ps at every corner on the macros' pins,
+                                       left to hold repair with a margin
+Static drop                            1.4% estimated on VDD at SS against the 3% limit
+                                       (``runs/flow/03_grid_drop.rst`` and record 04)
+SLVT share                             5.5% against 32%, kept for repair after routing
+Crossing bound                         1.0 ns, with at least 690 ps spare after placement
+=====================================  ====================================================
