@@ -282,7 +282,7 @@ SIGNOFF_OUT := build/signoff/full
 
 signoff: views
 	@status=0; \
-	signoff run signoff/giraffa_rpu.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	for target in check-reset-sim check-scan-sim; do \

@@ -29,3 +29,8 @@ export ABC_AREA       = 0
 
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+
+# CLOCK TREE, ROUTING AND FINISH
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

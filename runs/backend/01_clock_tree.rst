@@ -61,18 +61,18 @@ Figure                                   Walk-up, no tap     Tap buffers
 =======================================  ==================  ==================
 ``clk`` skew, SS / TT / FF               105.1 / 88.1 /      58.9 / 42.2 /
                                          78.9 ps             36.9 ps
-Port registers off the mean, SS          50.1 ps (FAIL)      13.8 ps
-Port registers off the mean, TT / FF     43.9 / 40.2 ps      11.8 / 10.2 ps
+Port registers off the mean, SS          50.1 ps (FAIL)      13.6 ps
+Port registers off the mean, TT / FF     43.9 / 40.2 ps      11.7 / 10.1 ps
 Insertion delay (mean), SS / TT / FF     352 / 270 / 226 ps  342 / 261 / 217 ps
 Clock pin slew at TT                     not run             50.0 ps
 Macros against the mean, TT              +2 to +36 ps        -25 to +19 ps
 Setup WNS at SS after the tree           -41.4 ps            -41.4 ps
 Hold WNS after the tree, SS / FF         -105.0 / -80.5 ps   -53.8 / -38.9 ps
-Hold TNS after the tree, FF              -35.3 ns            -11.8 ns
-Hold buffers inserted                    7,924               6,255
-Setup WNS at SS after repair             +10.7 ps            +17.2 ps
+Hold TNS after the tree, FF              -35.3 ns            -11.7 ns
+Hold buffers inserted                    7,924               6,250
+Setup WNS at SS after repair             +10.7 ps            +17.0 ps
 Hold WNS at FF after repair              +11.1 ps            +10.6 ps
-Stage time                               13.4 min            13.4 min
+Stage time                               13.4 min            12.4 min
 =======================================  ==================  ==================
 
 The clock gates delay their groups by one cell, and ``hclk`` has 183
@@ -84,9 +84,16 @@ The repair after the tree reads ``constraints/flow.sdc`` again with the tree
 built, so the port budgets count from the mean arrival, and it leaves
 ``scan_en`` free. Most of the hold buffers sit on the scan paths from one
 flop's QN to the next flop's SI, which ``func.sdc`` alone would not time.
-Of the 6,255, 2,619 drive another hold buffer, and of the last buffers in
-each chain 3,215 drive an SI pin, 541 logic, 99 a D pin and 78 a macro
+In the run before the last (6,255 hold buffers), 2,619 drove another hold buffer, and of the last buffers in
+each chain 3,215 drove an SI pin, 541 logic, 99 a D pin and 78 a macro
 input. Hold is repaired with a margin of 15 ps and setup with 10 ps.
+
+The placement SDC holds ``scan_en`` at 0, so it reached the tree stage as
+one net with 8,227 loads. The global route's repair then spent 25 minutes
+on it without finishing, and the run was stopped. The repair after the tree
+now runs ``repair_design`` on placement parasitics first, which gave
+``scan_en`` 636 buffers. On the tree database in a session of its own the
+same step took 38 s. The last column is the run with it.
 
 Not checked here: the macro arrivals and the skew on extracted parasitics,
 which the final report and sign-off give, and the shift mode, whose

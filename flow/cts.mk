@@ -1,0 +1,21 @@
+# CLOCK TREE
+# flow/cts_tree.tcl sets the tree up from the floorplan before
+# clock_tree_synthesis runs, and flow/cts_repair.tcl finishes it.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_tree.tcl
+export CTS_ROOT_BUFFER        = BUFx16f_ASAP7_75t_L
+export CTS_TRUNK_BUFFERS      = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_LEAF_BUFFER        = BUFx6f_ASAP7_75t_L
+export CTS_MACRO_BUFFER       = BUFx12f_ASAP7_75t_L
+export CTS_MACRO_LEAD         = 20
+export CTS_LEAF_SINKS         = 24
+export CTS_LEAF_DIAMETER      = 20
+export CTS_BUFFER_DISTANCE    = 60
+export CTS_WIRE_LAYER         = M5
+export CTS_DELAY_DERATE       = 1.0
+
+# TIMING REPAIR ON THE BUILT TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export FLOW_CONSTRAINTS       = $(abspath $(FLOW_DIR)/../constraints/flow.sdc)
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15

@@ -1,0 +1,175 @@
+source [file join [file dirname [info script]] netlist_trace.tcl]
+set block [ord::get_db_block]
+
+proc report_slack { stage } {
+  foreach corner {slow fast} {
+    utl::info FLW 954 [format "%s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $stage $corner [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+
+# Buffers of the ungated tree that drive registers.
+proc leaf_drivers { root } {
+  set drivers {}
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output == "NULL" } {
+        continue
+      }
+      foreach load [$output getITerms] {
+        if { [is_flop [$load getInst]] } {
+          lappend drivers $inst
+          break
+        }
+      }
+      lappend nets $output
+    }
+  }
+  return $drivers
+}
+
+proc nearest_row_point { x y width } {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+    set row_y [$box yMin]
+    set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
+    if { [llength $best] == 0 || $distance < [lindex $best 0] } {
+      set best [list $distance $row_x $row_y]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# CONSTRAINTS AGAINST THE BUILT TREE
+# Port budgets now count from the mean register arrival, and scan_en stays
+# free so that the shift paths are repaired for hold too.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_CONSTRAINTS)
+estimate_parasitics -placement
+
+# SCAN ENABLE TREE
+# Placement ran with scan_en held at 0, so its 8,227 loads are still on one
+# net. It is buffered here on placement parasitics. Left to the repair at
+# global route, the same step had not finished after 25 minutes.
+repair_design -verbose
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each macro is clocked through two buffers of its own: a tap beside the
+# driver of a register branch, so the long wire to the macro does not load
+# the branch, and a strong buffer in the row nearest the clock pin, since
+# the pin takes 25 fF and the rows end 43 um below it. The tap walks up the
+# branch that leads to the nearest ungated leaf until the macro's late
+# arrival reaches CTS_MACRO_LEAD ps ahead of the registers' mean. A macro
+# clocked a little early gains hold margin at its inputs and setup margin on
+# its read data. Gated leaves are left out, since a macro must read while
+# its neighbours' gates are closed.
+set targets [dict create]
+foreach entry $::macro_clock_pins {
+  set clock [lindex $entry 3]
+  if { [dict exists $targets $clock] } {
+    continue
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(CTS_MACRO_LEAD) }]
+  dict set targets $clock $target
+  utl::info FLW 955 [format "Macro target on %s: late arrival %.1f ps at the slow corner." $clock $target]
+}
+
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set width [$macro_buffer getWidth]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name clock
+  set target [dict get $targets $clock]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  set nearest ""
+  foreach driver [leaf_drivers [$block findNet $root_name]] {
+    lassign [$driver getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < $nearest_distance } {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest eq "" } {
+    utl::error FLW 952 "No ungated leaf of $root_name for $inst_name/$pin_name."
+  }
+
+  set short [lindex [split $inst_name .] end-1]
+  set tap [odb::dbInst_create $block $macro_buffer "clock_tap_$short"]
+  set buffer [odb::dbInst_create $block $macro_buffer "clock_buffer_$short"]
+  set feed_net [odb::dbNet_create $block "clock_feed_$short"]
+  set macro_net [odb::dbNet_create $block "clock_$short"]
+  $feed_net setSigType CLOCK
+  $macro_net setSigType CLOCK
+  [$tap findITerm Y] connect $feed_net
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation {*}[nearest_row_point $pin_x $pin_y $width]
+  $buffer setPlacementStatus PLACED
+  $tap setPlacementStatus PLACED
+
+  set input [$tap findITerm A]
+  set branch [[$nearest findITerm A] getNet]
+  set tried {}
+  while { 1 } {
+    set driver [net_driver $branch]
+    if { $driver == "NULL" } {
+      break
+    }
+    lassign [$driver getAvgXY] found x y
+    $tap setLocation {*}[nearest_row_point $x $y $width]
+    $input connect $branch
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
+    lappend tried [list [expr { abs($arrival - $target) }] $branch $arrival [$tap getLocation]]
+    $input disconnect
+    if { $arrival <= $target || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set branch [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [lindex [lsort -real -index 0 $tried] 0] offset branch arrival location
+  $tap setLocation {*}$location
+  $input connect $branch
+  utl::info FLW 953 [format "%s/%s tapped from %s, late arrival %.1f ps." \
+    $inst_name $pin_name [$branch getName] $arrival]
+}
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -digits 1
+report_slack "After the tree"
+
+# SETUP, THEN HOLD
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_slack "After repair"

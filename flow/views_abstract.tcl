@@ -1,0 +1,3 @@
+# ABSTRACT
+read_db $::env(VIEWS_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
