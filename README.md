@@ -31,7 +31,10 @@ estimate.
 | SLVT share | <= 32% of cells | 5.5% of 72,529 placed cells | same |
 | Outline | 5:1, 46% start utilization | 409.05 x 81.81 um core, 46.03% | same |
 | Cells | plan 50,000, ceiling 100,000 | 74,920 synthesized (8,232 flops) | same |
-| Hold (SS and FF), routing, DRC, LVS, IR drop | sign-off | not run yet | |
+| Clock tree (trial) | port registers within 30 ps of the mean, pin slew <= 60 ps at TT | 13.6 ps at SS, 50.0 ps; skew 58.9 ps at SS | `runs/backend/01_clock_tree.rst` (placed database of record 04) |
+| Setup and hold after the tree (trial) | >= 0 | setup +17.0 ps at SS, hold +10.6 ps at FF, placement parasitics | same |
+| Static IR drop | <= 3% per rail | 1.41% VDD, 1.17% VSS estimated at SS with default activity | `runs/flow/04_placement_with_grid_change.rst` |
+| Routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
 
 ## Status
 
@@ -49,8 +52,12 @@ Open:
 
 * Setup at the slow corner is met after placement with ideal clocks (+24.9 ps); the
   clock tree, hold and routed timing are not measured yet.
-* Clock tree, routing, GDS and the full `make signoff` are not built yet.
+* The clock tree and its repair have run on the placed database of record 04 only;
+  routing, GDS and the full `make signoff` have not completed yet, so nothing is
+  signed off and `signoff/pending` is not written yet.
 * The RTL is not frozen.
+* The three store modules repeat their read-register logic (about 30 lines each);
+  a shared module would serve them.
 
 ## Use
 
