@@ -31,7 +31,7 @@ estimate.
 | SLVT share | <= 32% of cells | 5.5% of 72,529 placed cells | same |
 | Outline | 5:1, 46% start utilization | 409.05 x 81.81 um core, 46.03% | same |
 | Cells | plan 50,000, ceiling 100,000 | 74,920 synthesized (8,232 flops) | same |
-| Clock tree (trial) | port registers within 30 ps of the mean, pin slew <= 60 ps at TT | 13.6 ps at SS, 50.0 ps; skew 58.9 ps at SS | `runs/backend/01_clock_tree.rst` (placed database of record 04) |
+| Clock tree (trial) | port registers within 5% of the period (50 ps) of the mean, pin slew <= 60 ps at TT | 13.6 ps at SS, 50.0 ps; skew 58.9 ps at SS | `runs/backend/01_clock_tree.rst` (placed database of record 04) |
 | Setup and hold after the tree (trial) | >= 0 | setup +17.0 ps at SS, hold +10.6 ps at FF, placement parasitics | same |
 | Static IR drop | <= 3% per rail | 1.41% VDD, 1.17% VSS estimated at SS with default activity | `runs/flow/04_placement_with_grid_change.rst` |
 | Routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
@@ -44,14 +44,20 @@ Closed:
   (`doc/design_review.rst`), constraints notes, floorplan notes and test plan.
 * Bit-exact Python reference model (`model/`) with its own accuracy checks.
 * Full RTL at full size with 14 multipliers and a six-cycle schedule, and the
-  self-checking testbench: signoff's lock, design and bench checks pass.
+  self-checking testbench: signoff's lock, design, bench and mutants checks pass
+  (27 to 29 of 30 mutants and 17 to 19 of 20 control mutants over three draws;
+  coverage 99.23% of lines and 98.84% of branches, `doc/verification.rst`).
+* The project's own checks: floorplan and scan targets (`scripts/check_floorplan.tcl`),
+  the four-state reset simulation (`make check-reset-sim`), the scan-shift simulation
+  of the stitched netlist (`make check-scan-sim`) and the clock report
+  (`scripts/clock_report.tcl`), each seen to fail on its bad input.
 * SDC for `func` and `shift`, the sign-off configuration, and the flow through
   detailed placement with our floorplan, pins, power grid, scan swap and stitching.
 
 Open:
 
 * Setup at the slow corner is met after placement with ideal clocks (+24.9 ps); the
-  clock tree, hold and routed timing are not measured yet.
+  clock tree, hold and routed timing of the committed RTL are not measured yet.
 * The clock tree and its repair have run on the placed database of record 04 only;
   routing, GDS and the full `make signoff` have not completed yet, so nothing is
   signed off and `signoff/pending` is not written yet.
