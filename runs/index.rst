@@ -72,6 +72,24 @@ Area is the standard-cell area without macros, taps and fill.
      - not run
      - not run
      - 74,920 synthesized, 72,529 placed, 47.1% utilization, 5.5% SLVT
+   * - ``backend/01_clock_tree.rst``
+     - placed database of record 04
+     - clock tree with repair
+     - +17.0
+     - 0
+     - +10.6 ps at FF
+     - not run
+     - not run
+     - 6,250 hold buffers
+   * - ``backend/02_global_route.rst``
+     - same
+     - global route with repair
+     - -1.7
+     - -0.004
+     - +14.5 ps at FF
+     - 0
+     - not run
+     - 1,318 more hold buffers, 717,277 um of wire
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is
