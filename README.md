@@ -34,7 +34,8 @@ estimate.
 | Clock tree (trial) | port registers within 5% of the period (50 ps) of the mean, pin slew <= 60 ps at TT | 13.6 ps at SS, 50.0 ps; skew 58.9 ps at SS | `runs/backend/01_clock_tree.rst` (placed database of record 04) |
 | Setup and hold after the tree (trial) | >= 0 | setup +17.0 ps at SS, hold +10.6 ps at FF, placement parasitics | same |
 | Static IR drop | <= 3% per rail | 1.41% VDD, 1.17% VSS estimated at SS with default activity | `runs/flow/04_placement_with_grid_change.rst` |
-| Routing, DRC, LVS, sign-off timing | sign-off | not run yet | |
+| Global route (trial) | no overflow | 0 overflow, 22.6% of resources; setup -1.7 ps at SS, hold +14.5 ps at FF | `runs/backend/02_global_route.rst` |
+| Detailed routing, DRC, LVS, sign-off timing | sign-off | not run to completion yet | |
 
 ## Status
 
