@@ -179,9 +179,8 @@ $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
 	touch $@
 
 # CLOCK REPORT
-# Insertion delay and skew of each clock at slow, typical and fast, against
-# the sign-off bars: port registers within 5% of the period or 30 ps of the
-# mean, whichever is larger, and clock pin slew at typical within 60 ps.
+# Insertion delay and skew of each clock at slow, typical and fast. Port
+# registers must lie within the larger of the two bars below of the mean.
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(RESULTS)/6_final.spef
 CLOCK_WIRE_LAYER ?=
@@ -218,7 +217,7 @@ check-clocks-bad:
 	@echo "clock_report rejected both bad inputs"
 
 # GLOBAL AND DETAILED ROUTE
-ROUTE_FILES := flow/route.mk flow/route_report.tcl
+ROUTE_FILES := flow/route.mk flow/route_margins.tcl flow/route_report.tcl
 GRT_KEY := $(call key,$(ROUTE_FILES),grt $(CTS_KEY))
 ROUTE_KEY := $(call key,$(ROUTE_FILES),route $(GRT_KEY))
 

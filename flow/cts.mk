@@ -11,11 +11,13 @@ export CTS_LEAF_SINKS         = 24
 export CTS_LEAF_DIAMETER      = 20
 export CTS_BUFFER_DISTANCE    = 60
 export CTS_WIRE_LAYER         = M5
-export CTS_DELAY_DERATE       = 1.0
 
 # TIMING REPAIR ON THE BUILT TREE
+export PORT_BUFFER            = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export FLOW_CONSTRAINTS       = $(abspath $(FLOW_DIR)/../constraints/flow.sdc)
+# The margins cover the step from estimated to extracted parasitics. Hold
+# stays small, since every SRAM input already needs about 50 ps.
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15

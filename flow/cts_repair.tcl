@@ -41,7 +41,7 @@ proc nearest_row_point { x y width } {
   set best {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    set row_x [expr { min(max($x, [$box xMin]), [$box xMax] - $width) }]
+    set row_x [expr { int(min(max($x, [$box xMin]), [$box xMax] - $width)) }]
     set row_y [$box yMin]
     set distance [expr { abs($row_x - $x) + abs($row_y - $y) }]
     if { [llength $best] == 0 || $distance < [lindex $best 0] } {
@@ -49,6 +49,44 @@ proc nearest_row_point { x y width } {
     }
   }
   return [lrange $best 1 2]
+}
+
+# Repeaters from a tap to its macro buffer, one every CTS_BUFFER_DISTANCE
+# um along the line between them, so the long wire keeps a sharp edge.
+proc build_feed { short tap buffer } {
+  set block [ord::get_db_block]
+  set master [$buffer getMaster]
+  set step [expr { $::env(CTS_BUFFER_DISTANCE) * [$block getDbUnitsPerMicron] }]
+  lassign [$tap getLocation] tap_x tap_y
+  lassign [$buffer getLocation] end_x end_y
+  set count [expr { int((abs($end_x - $tap_x) + abs($end_y - $tap_y)) / $step) }]
+  set source [[$tap findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  set repeaters {}
+  for { set index 1 } { $index <= $count } { incr index } {
+    set share [expr { double($index) / ($count + 1) }]
+    set repeater [odb::dbInst_create $block $master "clock_repeater_${short}_$index"]
+    set net [odb::dbNet_create $block "clock_feed_${short}_$index"]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation {*}[nearest_row_point [expr { $tap_x + $share * ($end_x - $tap_x) }] \
+      [expr { $tap_y + $share * ($end_y - $tap_y) }] [$master getWidth]]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    set source $net
+  }
+  [$buffer findITerm A] connect $source
+  return $repeaters
+}
+
+proc remove_feed { tap buffer repeaters } {
+  foreach repeater $repeaters {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
 }
 
 # CONSTRAINTS AGAINST THE BUILT TREE
@@ -64,11 +102,60 @@ estimate_parasitics -placement
 # global route, the same step had not finished after 25 minutes.
 repair_design -verbose
 
+# PORT BUFFERS
+# Scan stitching put some scan ports straight onto flop pins after the ports
+# were buffered, so each port that still meets logic gets a buffer beside
+# its pin.
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if { ![regexp {^(BUF|TIE)} [[[$iterm getInst] getMaster] getName]] } {
+      set bare 1
+    }
+  }
+  if { !$bare } {
+    continue
+  }
+  regsub -all {[][]} [$bterm getName] {_} name
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_net_$name"]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation {*}[nearest_row_point [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }] [$port_buffer getWidth]]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 956 "Buffered port [$bterm getName]."
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each macro is clocked through two buffers of its own: a tap beside the
-# driver of a register branch, so the long wire to the macro does not load
-# the branch, and a strong buffer in the row nearest the clock pin, since
-# the pin takes 25 fF and the rows end 43 um below it. The tap walks up the
+# Each macro is clocked through buffers of its own: a tap beside the driver
+# of a register branch, so the long wire to the macro does not load the
+# branch, repeaters along that wire, and a strong buffer in the row nearest
+# the clock pin, since the pin takes 25 fF and the rows end 43 um below it.
+# The tap walks up the
 # branch that leads to the nearest ungated leaf until the macro's late
 # arrival reaches CTS_MACRO_LEAD ps ahead of the registers' mean. A macro
 # clocked a little early gains hold margin at its inputs and setup margin on
@@ -139,9 +226,11 @@ foreach entry $::macro_clock_pins {
     lassign [$driver getAvgXY] found x y
     $tap setLocation {*}[nearest_row_point $x $y $width]
     $input connect $branch
+    set repeaters [build_feed $short $tap $buffer]
     estimate_parasitics -placement
     set arrival [get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise]
     lappend tried [list [expr { abs($arrival - $target) }] $branch $arrival [$tap getLocation]]
+    remove_feed $tap $buffer $repeaters
     $input disconnect
     if { $arrival <= $target || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
       break
@@ -151,8 +240,9 @@ foreach entry $::macro_clock_pins {
   lassign [lindex [lsort -real -index 0 $tried] 0] offset branch arrival location
   $tap setLocation {*}$location
   $input connect $branch
-  utl::info FLW 953 [format "%s/%s tapped from %s, late arrival %.1f ps." \
-    $inst_name $pin_name [$branch getName] $arrival]
+  set repeaters [build_feed $short $tap $buffer]
+  utl::info FLW 953 [format "%s/%s tapped from %s with %d repeaters, late arrival %.1f ps." \
+    $inst_name $pin_name [$branch getName] [llength $repeaters] $arrival]
 }
 detailed_placement
 global_connect

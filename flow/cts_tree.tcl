@@ -2,9 +2,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRE ESTIMATE
-# The platform estimates every clock wire at 51 ohm/um. The tree is routed
-# from M4 up and mostly on M5 (19 ohm/um), so the builder and the repair
-# after it use that layer's figures.
+# The platform estimates every clock wire at 51 ohm/um. Clock nets are routed
+# on M4 and above, at 12 to 20 ohm/um, so the builder and the repair after it
+# take M5's figures.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # SRAM CLOCK PINS
@@ -48,5 +48,4 @@ set ::env(CTS_ARGS) [list \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_TRUNK_BUFFERS) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -delay_buffer_derate $::env(CTS_DELAY_DERATE) \
   -repair_clock_nets]

@@ -1,4 +1,5 @@
 # GLOBAL ROUTE
 # The stock step repairs design and timing again on global-route parasitics,
-# with the margins of flow/cts.mk, and then repairs antennas.
+# with margins of its own, and then repairs antennas.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_margins.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl

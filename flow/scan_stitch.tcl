@@ -158,6 +158,27 @@ proc connect_scan_output { name source } {
   $load connect $source
 }
 
+# The RTL holds each scan output low. In the layout it is the chain's last
+# QN through an AND2 with the flops' scan enable, so the port stays low in
+# the functional mode as the RTL has it, and follows the chain in shift.
+proc gate_scan_output { name source enable } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+  regsub -all {[][]} $name {_} short
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$short"]
+  set net [odb::dbNet_create $block "scan_out_gated_$short"]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect $enable
+  [$gate findITerm Y] connect $net
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 puts $chain_file "# chain domain scan_in scan_out length, then one flop a line from scan_in"
 set index 0
@@ -170,7 +191,8 @@ foreach chain $chains {
     set source [output_net $inst]
     puts $chain_file "  [$inst getName]"
   }
-  connect_scan_output "scan_out\[$index\]" $source
+  set enable [[[lindex $chain 0] findITerm SE] getNet]
+  connect_scan_output "scan_out\[$index\]" [gate_scan_output "scan_out\[$index\]" $source $enable]
   utl::info FLW 941 "Scan chain $index ($domain): [llength $chain] flops."
   incr index
 }

@@ -63,6 +63,12 @@ proc scan_source { net } {
     if { [is_flop $inst] } {
       return [list [$inst getName] $inversions]
     }
+    # The AND2 ahead of each scan output passes the chain on A while
+    # scan_en is high.
+    if { [string match scan_out_gate_* [$inst getName]] && [string match AND2* $master] } {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
     set input [single_input $inst]
     if { ![regexp {^(BUF|HB|INV)} $master] || $input == "NULL" } {
       return [list "[$inst getName] ($master)" $inversions]
