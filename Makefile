@@ -144,7 +144,7 @@ ci-steps:
 ci: $(CI_STEPS)
 
 signoff-design:
-	signoff run signoff/giraffa_rpu.toml --only lock,design,bench,mutants
+	signoff run signoff/giraffa_rpu.toml --only lock,design,bench,mutants,coverage
 
 signoff-early:
 	signoff run signoff/giraffa_rpu.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -235,16 +235,34 @@ route: $(STAMPS)/route-$(ROUTE_KEY)
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	rm -f $(STAMPS)/route-*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc
+	touch $@
+
+# ECO ON THE ROUTED DATABASE
+# flow/eco.tcl repairs slew, setup and hold on extracted parasitics and
+# routes the nets it touched again. It reads 5_route_pre_eco.odb, which the
+# route stage leaves, and writes 5_route.odb for the final stage.
+ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
+ECO_KEY := $(call key,flow/eco.tcl,eco $(ECO_SETTINGS) $(ROUTE_KEY))
+
+.PHONY: eco
+
+eco: $(STAMPS)/eco-$(ECO_KEY)
+
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco-*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
 	touch $@
 
 # FINAL DATABASE, REPORT AND GDS
-FINAL_KEY := $(call key,flow/final.mk flow/final_report.tcl,$(ROUTE_KEY))
+FINAL_KEY := $(call key,flow/final.mk flow/final_report.tcl,$(ECO_KEY))
 
 .PHONY: final
 
 final: $(STAMPS)/final-$(FINAL_KEY)
 
-$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/final-*
 	$(ORFS) do-finish
 	$(ORFS) do-gds

@@ -80,7 +80,10 @@ proc chain_loads { net } {
       if { [[$iterm getMTerm] getName] == "SI" } {
         lappend loads $iterm
       }
-    } elseif { [single_input $inst] != "NULL" } {
+    } elseif { [single_input $inst] != "NULL" ||
+               ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] == "A") } {
+      # Buffers, inverters, and the AND2 that passes a chain's end to its
+      # scan output on A while scan_en is high.
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
           set loads [concat $loads [chain_loads [$out getNet]]]
