@@ -47,6 +47,17 @@ inverter on any link, so the parity follows the length (table above). Buffers an
 hold cells that later steps put on a link change nothing, and an inverter there
 is counted by the shift simulation.
 
+Scan outputs
+------------
+
+The RTL ties every ``scan_out`` low. The stitch joins the last QN of each chain
+to its port through an AND2 whose other input is the flops' scan enable
+(``scan_out_gate_*``), so in the layout too each ``scan_out`` is low whenever
+``scan_en`` is low, and follows its chain in ``shift``. The bench's check that
+``scan_out`` stays low therefore holds on the final netlist as well as on the
+RTL, and the ports do not toggle in functional use. The floorplan check and the
+shift simulation follow a chain through that gate on its A input.
+
 No chain crosses a clock, so the design has no lockup latch. Every ``clk`` chain
 does mix flops on the ungated tree with flops behind two to five of the clock
 gates, because its slice is cut by location. Shift hold between them rests on

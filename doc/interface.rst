@@ -44,7 +44,7 @@ Port               Dir    Width  Clock   Meaning
 ``ahb_hrdata``     out    32     hclk    read data, in the data phase
 ``scan_en``        in     1              scan shift enable, low in functional use
 ``scan_in``        in     12     chain   chain 0 on ``hclk``, chains 1 to 11 on ``clk``
-``scan_out``       out    12     chain   chain outputs (low until the chains are stitched)
+``scan_out``       out    12     chain   chain outputs, low while ``scan_en`` is low     
 =================  =====  =====  ======  =============================================
 
 Both streams follow AXI4-Stream. ``s_axis_tkeep``, ``tstrb``, ``tid``, ``tdest`` and

@@ -103,3 +103,28 @@ Diagnosis and what changed
   reads only ``htrans[1]`` and ``hwdata`` bits 0, 1 and 8
   (``doc/interface.rst``). Both are listed under ``[[allow]]`` with that
   reason.
+
+ECO by threshold-voltage swaps
+------------------------------
+
+``flow/eco.tcl`` was tried on this routed database. Its first version
+repaired slew, setup and hold with buffers, destroyed the wires of the 131
+nets it touched, and ran ``global_route -start_incremental`` /
+``-end_incremental`` and ``detailed_route``. The router took every net as
+new: 1,103,224 violations at 30% of its first pass and 31 GB on 4 threads,
+and we stopped it. The ECO now only swaps LVT cells for their SLVT twins,
+which have the same outline and pins, so no wire moves (it checks that no
+instance moved, changed width or was added). On this database, with the
+SPEF extracted again after the swaps::
+
+    [INFO FLW-0980] Before the ECO, slow corner: setup WNS -8.7 ps, TNS -63.0 ps, hold WNS -16.5 ps, TNS -30.0 ps
+    [INFO FLW-0981] Before the ECO: 10 slew and 0 capacitance misses.
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    [INFO FLW-0982] ECO: 1 slew swaps; 197256 instances, none moved or added.
+    [INFO FLW-0980] After the ECO, slow corner: setup WNS 6.3 ps, TNS 0.0 ps, hold WNS -16.5 ps, TNS -30.0 ps
+    [INFO FLW-0981] After the ECO: 2 slew and 0 capacitance misses.
+
+The two slews left are at the fast corner, 2.2 and 0.4 ps over, on nets
+whose driver has no slower-threshold cell to give up. Hold misses are
+reported and left by the ECO, since a delay cell needs routing; the two on
+this database are the unbuffered scan inputs above.
