@@ -294,12 +294,14 @@ views: final
 # Every stage is rebuilt as its inputs require, then the sign-off command
 # and the project's own checks run. All of them run even when one fails.
 SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
 signoff: views
 	@status=0; \
-	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	for target in check-reset-sim check-scan-sim; do \
