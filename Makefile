@@ -41,7 +41,7 @@ FLOORPLAN_KEY := $(call key,flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.
 GPLACE_KEY := $(call key,flow/place.mk flow/scan_stitch.tcl flow/netlist_trace.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/place_repair.tcl,$(GPLACE_KEY))
 
-.PHONY: help synth floorplan gplace place ci-flow check-flow check-floorplan \
+.PHONY: help synth floorplan gplace place ci-flow check-flow check-floorplan picture-routed \
   bad-database check-floorplan-bad check-flow-bad grid-drop picture ci ci-steps signoff-design signoff-early clean-flow
 
 help:
@@ -162,6 +162,10 @@ picture: place
 	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_DEF=$(RESULTS)/3_place.def $(OPENROAD) flow/picture.tcl
 	python3 flow/picture.py $(RESULTS)/3_place.def $(REPORTS)/giraffa_rpu_placed.png $(PICTURE_LEFS)
 
+picture-routed: final
+	PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_DEF=$(RESULTS)/6_final_picture.def $(OPENROAD) flow/picture.tcl
+	python3 flow/picture.py --routed $(RESULTS)/6_final_picture.def $(REPORTS)/giraffa_rpu_routed.png $(PICTURE_LEFS)
+
 clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/objects/asap7/giraffa_rpu/$(VARIANT) $(STAMPS)
 
@@ -240,11 +244,12 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	touch $@
 
 # ECO ON THE ROUTED DATABASE
-# flow/eco.tcl repairs slew, setup and hold on extracted parasitics and
-# routes the nets it touched again. It reads 5_route_pre_eco.odb, which the
-# route stage leaves, and writes 5_route.odb for the final stage.
-ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10
-ECO_KEY := $(call key,flow/eco.tcl,eco $(ECO_SETTINGS) $(ROUTE_KEY))
+# flow/eco.tcl chooses threshold-voltage swaps for slew, setup and hold on
+# extracted parasitics, and flow/eco_apply.tcl makes them on a fresh copy of
+# 5_route_pre_eco.odb, which the route stage leaves, and writes 5_route.odb
+# for the final stage. No wire moves.
+ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+ECO_KEY := $(call key,flow/eco.tcl flow/eco_apply.tcl,eco $(ECO_SETTINGS) $(ROUTE_KEY))
 
 .PHONY: eco
 
@@ -253,6 +258,7 @@ eco: $(STAMPS)/eco-$(ECO_KEY)
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 # FINAL DATABASE, REPORT AND GDS

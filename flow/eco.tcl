@@ -1,18 +1,27 @@
-# ECO ON THE ROUTED DATABASE
-# Reads the routed database, extracts it, and repairs what is left of setup
-# and slew on the extracted parasitics by threshold-voltage swaps only: an
-# LVT cell becomes its SLVT twin, which has the same outline and pins, so no
-# wire moves and no net is routed again. With nothing to repair, the
-# database passes through unchanged. Hold misses are reported and left: a
-# delay cell would need routing. Reads 5_route_pre_eco.odb and writes
-# 5_route.odb, both in RESULTS_DIR.
+# ECO ON THE ROUTED DATABASE: CHOICE OF SWAPS
+# Reads the routed database, extracts it, and chooses threshold-voltage
+# swaps for what is left of slew, setup and hold on the extracted
+# parasitics: a cell becomes its LVT or SLVT twin, which has the same
+# outline and pins, so no wire moves and no net is routed again. Writes the
+# swaps to 5_eco_swaps.txt; flow/eco_apply.tcl makes them on a fresh copy
+# of the database. This session writes no database, because extraction
+# drops the router's patches from the wires in memory.
 #
-# A first version re-routed the touched nets with global_route
+# A first version re-routed touched nets with global_route
 # -start_incremental and detailed_route on a loaded database; the router
 # then took every net as new (1.1 million violations at 30% of its first
-# pass, 31 GB on 4 threads), so the swaps replaced it.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+# pass, 31 GB on 4 threads). The resizer's own swaps (repair_timing
+# -sequence vt_swap) crash in the global router's callback unless that is
+# started. A database written after extraction lost its patches (23,012
+# M2 minimum-area markers at sign-off).
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
+read_sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -34,10 +43,12 @@ proc slack_line { label } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# The SLVT twin of an LVT master, if it has the same outline and pins.
-proc fast_twin { master } {
+# The twin of a master in the other threshold voltage (LVT for SLVT and
+# the reverse), if it has the same outline and pins.
+proc twin { master } {
   set name [$master getName]
-  if { ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] } {
+  if { [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin_name] == 0 &&
+       [regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin_name] == 0 } {
     return "NULL"
   }
   set twin [$::db findMaster $twin_name]
@@ -54,13 +65,59 @@ proc fast_twin { master } {
   return $twin
 }
 
-proc swap_to_fast { inst } {
-  set twin [fast_twin [$inst getMaster]]
-  if { $twin == "NULL" } {
+proc is_fast { inst } {
+  return [string match *_ASAP7_75t_SL [[$inst getMaster] getName]]
+}
+
+proc swap { inst } {
+  set other [twin [$inst getMaster]]
+  if { $other == "NULL" } {
     return 0
   }
-  $inst swapMaster $twin
+  $inst swapMaster $other
   return 1
+}
+
+# The swaps kept, as instance and final master.
+proc chosen_swaps { } {
+  set result {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::masters_before $name] && [dict get $::masters_before $name] ne [[$inst getMaster] getName] } {
+      lappend result [list $name [[$inst getMaster] getName]]
+    }
+  }
+  return $result
+}
+
+# The worst path to an endpoint pin, and its slack.
+proc endpoint_slack { pin kind } {
+  set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The database instance of a pin, or NULL for a port.
+proc pin_instance { pin } {
+  if { [catch { set cells [get_cells -quiet -of_objects $pin] }] || $cells eq "" } {
+    return "NULL"
+  }
+  return [sta::sta_to_db_inst $cells]
+}
+
+# The database instances on a path's data part (the path's own points;
+# clock buffers of the launch are not among them).
+proc path_instances { path } {
+  set result {}
+  foreach point [get_property $path points] {
+    set inst [pin_instance [get_property $point pin]]
+    if { $inst != "NULL" && [lsearch -exact $result $inst] < 0 } {
+      lappend result $inst
+    }
+  }
+  return $result
 }
 
 # EXTRACTED PARASITICS, ONE READ A CORNER
@@ -74,19 +131,13 @@ proc extract { stem } {
 extract 5_eco_before
 slack_line "Before the ECO"
 
-# A master swap tells the global router that the instance's nets changed,
-# and the router crashes in that call (GlobalRouter::addDirtyNet) unless it
-# was started. Nothing is routed again: the database is written without
-# -end_incremental.
-global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators
 
 set setup_margin [setting ECO_SETUP_MARGIN]
 set swaps 0
-set outline_before [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  dict set outline_before [$inst getName] [list [$master getWidth] {*}[$inst getLocation] [$inst getOrient]]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
 # SLEW
@@ -110,39 +161,128 @@ foreach corner {slow fast} {
     if { $driver eq "" } {
       continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if { $inst != "NULL" && [swap_to_fast $inst] } {
+    set inst [pin_instance $driver]
+    if { $inst != "NULL" && ![is_fast $inst] && [swap $inst] } {
       incr swaps
     }
   }
 }
 
 # SETUP
-# Only the resizer's threshold-voltage move, which keeps every outline.
-if { [worst_slack -max] < $setup_margin } {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+# The LVT cell with the largest delay on the worst path takes its SLVT twin,
+# until every path has the margin or its path has no LVT cell left.
+set setup_swaps 0
+set given_up {}
+for { set round 0 } { $round < 400 } { incr round } {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max $setup_margin -sort_by_slack] {
+    if { [lsearch -exact $given_up [get_full_name [get_property $path endpoint]]] < 0 } {
+      set worst $path
+      break
+    }
+  }
+  if { $worst eq "" } {
+    break
+  }
+  set best "NULL"
+  set best_delay -1
+  set previous 0
+  foreach point [get_property $worst points] {
+    set arrival [get_property $point arrival]
+    set pin [get_property $point pin]
+    set inst [pin_instance $pin]
+    if { $inst != "NULL" && [get_property $pin direction] == "output" } {
+      if { ![is_fast $inst] && [twin [$inst getMaster]] != "NULL" &&
+           $arrival - $previous > $best_delay } {
+        set best $inst
+        set best_delay [expr { $arrival - $previous }]
+      }
+    }
+    set previous $arrival
+  }
+  if { $best == "NULL" } {
+    lappend given_up [get_full_name [get_property $worst endpoint]]
+    continue
+  }
+  swap $best
+  incr setup_swaps
 }
+utl::info FLW 983 "ECO: $setup_swaps setup swaps; [llength $given_up] endpoints left with no LVT cell to swap."
 
-# NO OUTLINE CHANGED
-# Every instance keeps its place and width, and none was added or removed,
-# so the routed wires still fit.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getWidth] {*}[$inst getLocation] [$inst getOrient]]
-  if { ![dict exists $outline_before $name] || [dict get $outline_before $name] != $now } {
-    incr changed
+# HOLD
+# On each path under the hold margin, each cell of the data part and the
+# capturing register is tried in its other threshold voltage. A swap stays
+# when the endpoint gains and neither setup nor hold gets worse elsewhere.
+set hold_margin [setting ECO_HOLD_MARGIN]
+set hold_swaps 0
+# Paths are asked for again after every swap, since a swap frees the ones
+# found before it.
+foreach corner {fast slow} {
+  set done {}
+  for { set round 0 } { $round < 200 } { incr round } {
+    set endpoint ""
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 50 -slack_max $hold_margin] {
+      set name [get_full_name [get_property $path endpoint]]
+      if { [lsearch -exact $done $name] < 0 } {
+        set endpoint [get_property $path endpoint]
+        set candidates [path_instances $path]
+        break
+      }
+    }
+    if { $endpoint eq "" } {
+      break
+    }
+    lappend done [get_full_name $endpoint]
+    set capture [pin_instance $endpoint]
+    if { $capture != "NULL" && [lsearch -exact $candidates $capture] < 0 } {
+      lappend candidates $capture
+    }
+    # The leaf buffer of the capturing register: in SLVT it clocks its
+    # registers earlier, which the checks below weigh against setup and
+    # against the hold of the paths that start there.
+    if { $capture != "NULL" && [$capture findITerm CLK] != "NULL" } {
+      set clock_net [[$capture findITerm CLK] getNet]
+      if { $clock_net != "NULL" } {
+        set leaf [[$clock_net getFirstOutput] getInst]
+        if { [string match BUF* [[$leaf getMaster] getName]] && ![is_fast $leaf] } {
+          lappend candidates $leaf
+        }
+      }
+    }
+    foreach inst $candidates {
+      set before_end [endpoint_slack $endpoint min]
+      if { $before_end >= $hold_margin } {
+        break
+      }
+      set before_setup [worst_slack -max]
+      set before_hold [worst_slack -min]
+      if { ![swap $inst] } {
+        continue
+      }
+      set after_end [endpoint_slack $endpoint min]
+      set after_setup [worst_slack -max]
+      set after_hold [worst_slack -min]
+      if { $after_end > $before_end && $after_setup >= min($before_setup, $setup_margin) &&
+           $after_hold >= min($before_hold, $after_end) } {
+        incr hold_swaps
+        utl::info FLW 984 [format "ECO: %s to %s, hold at %s %.2f to %.2f ps." [$inst getName] \
+          [[$inst getMaster] getName] [get_full_name $endpoint] $before_end $after_end]
+      } else {
+        swap $inst
+      }
+    }
   }
 }
-if { $changed > 0 || [llength [$block getInsts]] != [dict size $outline_before] } {
-  error "ECO: $changed instances changed outline or place, [llength [$block getInsts]] instances against [dict size $outline_before] before."
-}
-check_placement
-utl::info FLW 982 "ECO: $swaps slew swaps; [dict size $outline_before] instances, none moved or added."
-extract 5_eco_after
-slack_line "After the ECO"
-report_check_types -max_slew -max_capacitance -violators
+utl::info FLW 985 "ECO: $hold_swaps hold swaps."
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# SWAP LIST
+set swaps_file [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
+puts $swaps_file "# instance master, written by flow/eco.tcl"
+set chosen [chosen_swaps]
+foreach entry $chosen {
+  puts $swaps_file [join $entry " "]
+}
+close $swaps_file
+utl::info FLW 982 "ECO: $swaps slew swaps, $setup_swaps setup swaps, $hold_swaps hold swaps; [llength $chosen] instances change master."
+slack_line "With the swaps"
+report_check_types -max_slew -max_capacitance -violators

@@ -3,6 +3,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+# A first argument --routed also draws the signal wires on M2 to M7.
+routed = sys.argv[1] == "--routed"
+if routed:
+    sys.argv.pop(1)
 def_file, png_file = sys.argv[1], sys.argv[2]
 
 options = db.LoadLayoutOptions()
@@ -47,6 +51,11 @@ styles = {
     "M6.PIN": (0xc0392b, 0),
     "M7.PIN": (0xc0392b, 0),
 }
+if routed:
+    wires = {"M2": 0x2e86c1, "M3": 0x28b463, "M4": 0xd4ac0d, "M5": 0x8e44ad, "M6": 0xe67e22, "M7": 0x17202a}
+    for name, color in wires.items():
+        styles[name] = (color, 0)
+    del styles["OUTLINE"]
 for node in view.each_layer():
     name = layout.get_info(node.layer_index()).name
     if name in styles:
