@@ -8,10 +8,10 @@ giraffa_rpu,core_area_um2,33464.4
 giraffa_rpu,die_area_um2,34529.3
 giraffa_rpu,excepted_endpoints,636
 giraffa_rpu,exceptions,10
-giraffa_rpu,hold_slack_ns,-0.000154
+giraffa_rpu,hold_slack_ns,0.003613
 giraffa_rpu,max_delays_ns,1
 giraffa_rpu,period_ns,1
-giraffa_rpu,power_mw,74.2153
+giraffa_rpu,power_mw,74.2179
 giraffa_rpu,setup_slack_ns,0.007466
 giraffa_rpu,slot_loss_pct,0
 giraffa_rpu,synth_cells,74754

@@ -367,7 +367,8 @@ proc check { } {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if { [$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]] } {
+    if { [$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]] ||
+         [string match DECAP* [$master getName]] } {
       continue
     }
     incr cells
