@@ -364,9 +364,16 @@ of 777) and 98.84% of branches (340 of 344). Not reached:
 Gate level
 ~~~~~~~~~~
 
-``gatesim`` was not run. The synthesized netlist in the flow's results is older than
-the RTL (``rpu_mult.sv`` and ``rpu_stream_decoder.sv`` changed after it), so it would
-not test the current design.
+``gatesim`` passes in the full sign-off run of ``runs/backend/04_full_run.rst`` (22
+of 22 items): every bench run passes on the synthesized netlist and on the final
+netlist, from three random starts and from all ones. On the final netlist the scan
+ports are held as ``[[inserted]]`` says (``scan_en`` at 0), and each ``scan_out``
+stays low there because the layout passes each chain's end to its port through an
+AND2 with ``scan_en`` (``doc/dft.rst``). Before that gate was added, the workload
+failed on the trial route's netlist with ``scan_out 111111101111 before the chains
+are stitched`` (``runs/backend/03_route_trial.rst``).
+
+Coverage runs in CI from commit fea34d0 on, as part of ``make signoff-design``.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

@@ -90,6 +90,24 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - not run
      - 1,318 more hold buffers, 717,277 um of wire
+   * - ``backend/03_route_trial.rst``
+     - same
+     - detailed route, GDS, partial sign-off, ECO trial
+     - -8.7 (+6.3 after the ECO)
+     - -0.063
+     - -16.5 ps at SS (unbuffered scan inputs)
+     - 0
+     - 0 router violations; sign-off DRC and LVS pass
+     - 197,256 instances with fill
+   * - ``backend/04_full_run.rst``
+     - frozen RTL (5793295), flow of 0658893
+     - full make signoff: SIGNOFF PASS
+     - +7.5
+     - 0
+     - +3.6 ps at FF, +10.5 ps at SS
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 74,754 synthesized, 80,326 placed, 49.5% utilization, 5.0% SLVT
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

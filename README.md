@@ -10,32 +10,39 @@ CPU starts batches over AHB-Lite on its own clock. The block is hardened flat as
 `giraffa_rpu` in ASAP7 at 1.0 GHz with six SRAM macros, using OpenROAD-flow-scripts
 and our own Tcl for floorplan, pins, power grid and scan.
 
-![Placed layout](runs/giraffa_rpu_placed.png)
+![Routed layout](runs/giraffa_rpu_routed.png)
 
-The picture is the placed database of commit 2ad858b (`runs/flow/05_placement_committed_rtl.rst`):
-the six macros along the north edge, the datapath between the pose banks.
+The picture is the routed database of the full sign-off run (`runs/backend/04_full_run.rst`,
+frozen RTL of 5793295 with the flow of 0658893): the six SRAM macros along the north
+edge, the datapath between the pose banks, signal wires on M2 (blue) to M7, the grid's
+M6 straps in orange. `make picture-routed` draws it.
 
 ## Targets and measured results
 
-Figures come from the runs named, on the commit given in `runs/index.rst`. Every
-figure that rests on the SRAMs rests on their abstract, typical-only models and is an
-estimate.
+Unless a row says otherwise, figures come from `make signoff NUM_CORES=12
+SIGNOFF_ARGS=--record` on 0658893 (`runs/backend/04_full_run.rst`, `runs/signoff.csv`),
+which ended in **SIGNOFF PASS giraffa_rpu: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record**. Every figure that rests on the SRAMs rests on their
+abstract, typical-only models and is an estimate.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Compute clock `clk`, SS 0.63 V 100 C | 1.0 GHz, WNS >= 0 | WNS +24.9 ps, TNS 0 after placement (ideal clocks, placement parasitics) | `runs/flow/05_placement_committed_rtl.rst` (2ad858b) |
-| Fabric clock `hclk` | 400 MHz | met after placement | same |
-| Throughput (`record_cycles` vs `schedule_cycles`) | loss < 4% | 6.000 vs 6, 0% | bench `+test=workload` |
-| Schedule length | 4 to 6 cycles | 6 (14 multipliers) | bench `+test=workload` |
-| Latency, observation read to last beat | <= 64 cycles | 61 | bench `+test=workload` |
-| SLVT share | <= 32% of cells | 5.5% of 72,529 placed cells | same |
-| Outline | 5:1, 46% start utilization | 409.05 x 81.81 um core, 46.03% | same |
-| Cells | plan 50,000, ceiling 100,000 | 74,920 synthesized (8,232 flops) | same |
-| Clock tree (trial) | port registers within 5% of the period (50 ps) of the mean, pin slew <= 60 ps at TT | 13.6 ps at SS, 50.0 ps; skew 58.9 ps at SS | `runs/backend/01_clock_tree.rst` (placed database of record 04) |
-| Setup and hold after the tree (trial) | >= 0 | setup +17.0 ps at SS, hold +10.6 ps at FF, placement parasitics | same |
-| Static IR drop | <= 3% per rail | 1.41% VDD, 1.17% VSS estimated at SS with default activity | `runs/flow/04_placement_with_grid_change.rst` |
-| Global route (trial) | no overflow | 0 overflow, 22.6% of resources; setup -1.7 ps at SS, hold +14.5 ps at FF | `runs/backend/02_global_route.rst` |
-| Detailed routing, DRC, LVS, sign-off timing | sign-off | not run to completion yet | |
+| Target | Limit | Measured |
+|---|---|---|
+| Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +7.5 ps (TT +147.4, FF +194.9) |
+| Hold, func and shift | >= 0 at SS, TT, FF | +3.6 ps at FF, +10.2 at TT, +10.5 at SS |
+| Fabric clock `hclk` | 400 MHz | met (inside the slack above) |
+| Shift mode, both clocks | 10 ns | setup +784.8 ps at SS, hold as above |
+| Throughput (`record_cycles` vs `schedule_cycles`) | slot loss < 4% | 6 vs 6, 0% |
+| Schedule length | 4 to 6 cycles | 6 (14 multipliers) |
+| Latency, observation read to last beat | <= 64 cycles | 61 |
+| Clock tree | port registers within the larger of 5% of the period and 30 ps of the mean, pin slew <= 60 ps at TT | port skew 18.0 ps, pin slew 56.5 ps; `clk` latency 303.7 ps and skew 43.0 ps at SS |
+| SLVT share | <= 32% of cells | 5.0% of 80,326 cells without fill (`scripts/check_floorplan.tcl`) |
+| Outline | 5:1, 46% start utilization | core 409.05 x 81.81 um, 45.92% at floorplan, 49.5% final |
+| Cells | plan 50,000, ceiling 100,000 | 74,754 synthesized, 68,383 logic cells, 8,232 registers |
+| Static IR drop | <= 3% per rail | 1.85% (12.9 mV) |
+| Power on the workload | recorded | 74.2 mW (SRAMs 35.0 mW as stated, clock 6.0 mW) |
+| DRC, LVS, routing | clean | DRC 0 in the 76 sampled windows, LVS pass (metal traced to pins; the kit has no LVS deck), 0 router violations |
+| Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 15 of 15 items; 99.23% lines, 98.84% branches; 90% and 85% |
+| Netlists | gate simulation and proofs pass | gatesim 22 of 22, equiv and rtl pass (scan_en = 0) |
 
 ## Status
 
@@ -44,27 +51,36 @@ Closed:
 * Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table
   (`doc/design_review.rst`), constraints notes, floorplan notes and test plan.
 * Bit-exact Python reference model (`model/`) with its own accuracy checks.
-* Full RTL at full size with 14 multipliers and a six-cycle schedule, and the
-  self-checking testbench: signoff's lock, design, bench and mutants checks pass
-  (27 to 29 of 30 mutants and 17 to 19 of 20 control mutants over three draws;
-  coverage 99.23% of lines and 98.84% of branches, `doc/verification.rst`).
-* The project's own checks: floorplan and scan targets (`scripts/check_floorplan.tcl`),
-  the four-state reset simulation (`make check-reset-sim`), the scan-shift simulation
-  of the stitched netlist (`make check-scan-sim`) and the clock report
-  (`scripts/clock_report.tcl`), each seen to fail on its bad input.
-* SDC for `func` and `shift`, the sign-off configuration, and the flow through
-  detailed placement with our floorplan, pins, power grid, scan swap and stitching.
+* Full RTL at full size with 14 multipliers and a six-cycle schedule, frozen at
+  5793295 (`runs/rtl_freeze.rst`), and the self-checking testbench.
+* The full flow to GDS with our own floorplan, pins, grid, scan swap and stitching,
+  designed clock tree, route margins and an ECO stage of threshold-voltage swaps, and
+  the `make signoff` target, whose run on 0658893 passed sign-off and every project
+  check (`runs/backend/04_full_run.rst`).
+* The project's own checks, each seen to fail on its bad input and each run in
+  `make signoff`: floorplan, scan and SLVT targets (`scripts/check_floorplan.tcl`), the
+  four-state reset simulation (`make check-reset-sim`), the scan-shift simulation of the
+  final netlist (`make check-scan-sim`, 12 chains) and the clock report
+  (`scripts/clock_report.tcl`).
+* CI runs the sign-off checks lock, design, bench, mutants and coverage, the reset
+  simulation, the flow through global placement with its checks and `signoff run
+  --early`.
 
 Open:
 
-* Setup at the slow corner is met after placement with ideal clocks (+24.9 ps); the
-  clock tree, hold and routed timing of the committed RTL are not measured yet.
-* The clock tree and its repair have run on the placed database of record 04 only;
-  routing, GDS and the full `make signoff` have not completed yet, so nothing is
-  signed off and `signoff/pending` is not written yet.
-* The RTL is not frozen.
+* The `make signoff` run that passed started from a build folder that this session
+  had filled from synthesis on the same flow inputs (stage keys are content hashes),
+  not from a fresh clone. A run from a fresh clone was started after it; its outcome
+  is not recorded here.
+* Margins are thin: setup 7.5 ps at SS and hold 3.6 ps at FF, the latter after an ECO
+  swap of one leaf clock buffer.
+* DRC ran on 76 of 378 windows (the default draw), and LVS traces metal only.
 * The three store modules repeat their read-register logic (about 30 lines each);
-  a shared module would serve them.
+  a shared module would serve them. It was left at the RTL freeze.
+* The stream decoder's protocol assertions can fire before reset in an RTL
+  simulation that starts from random values (`doc/verification.rst`).
+* Six mutants survive in the default draw (three of all, three of control); each is
+  examined in `doc/verification.rst` as changing nothing a port can show.
 
 ## Use
 
@@ -72,13 +88,19 @@ Tools: the machine's `signoff` command (the project's sign-off), OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
 Verilog and Python 3.11.
 
-* `make ci` is the test command. It runs the sign-off checks `lock`, `design`, `bench`
-  and `mutants`, the flow through global placement with the project's floorplan and
-  flow checks, and `signoff run --early` on the placed database. CI calls it through
-  `.ci/run`.
-* `make synth`, `make floorplan`, `make place` and `make picture` run the flow stage by
-  stage under `build/`; each stage is redone only when the content of its inputs
-  changes.
+* `make ci` is the test command. It runs the sign-off checks `lock`, `design`, `bench`,
+  `mutants` and `coverage`, the reset simulation and its bad case, the flow through
+  global placement with the project's floorplan and flow checks, `signoff run --early`
+  on the placed database, and the checks' bad cases. CI calls it through `.ci/run`.
+* `make signoff` builds every stage that its inputs require (synthesis, floorplan,
+  placement, clock tree, global and detailed route, ECO, final database and GDS,
+  hand-off views in `build/views`), runs `signoff run signoff/giraffa_rpu.toml` in full,
+  then the project's own checks, and fails if any of them fails. It takes about 2.5
+  hours from an empty build folder on 12 cores and needs about 30 GB of memory in
+  detailed routing. `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`.
+* `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `views`,
+  `picture` and `picture-routed` run the flow stage by stage under `build/`; each stage
+  is redone only when the content of its inputs changes.
 * `python3 model/test_rpu_model.py` checks the reference model, and
   `python3 model/gen_cases.py` writes the testbench vectors into `tests/cases/`.
 
@@ -92,7 +114,7 @@ Verilog and Python 3.11.
 | `tests/cases/` | generated vectors and the project's bad inputs |
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration and our Tcl hooks |
-| `scripts/` | the project's own floorplan and scan check |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock report, reset and scan-shift simulations |
+| `signoff/` | sign-off configuration and locked limits (no open item, so no pending list) |
 | `doc/` | specification, interface, review, constraints, floorplan, verification |
 | `runs/` | run table and records |
