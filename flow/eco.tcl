@@ -14,17 +14,7 @@
 # -sequence vt_swap) crash in the global router's callback unless that is
 # started. A database written after extraction lost its patches (23,012
 # M2 minimum-area markers at sign-off).
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
-read_sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
-if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set db [ord::get_db]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 proc setting { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {

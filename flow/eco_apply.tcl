@@ -3,16 +3,7 @@
 # database, checks that no instance moved, changed width or was added, and
 # writes 5_route.odb before anything extracts it. Then it extracts and
 # reports the slack.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
-read_sdc $::env(RESULTS_DIR)/5_route_pre_eco.sdc
-if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set before [dict create]
 foreach inst [$block getInsts] {

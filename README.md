@@ -116,5 +116,5 @@ Verilog and Python 3.11.
 | `flow/` | ORFS configuration and our Tcl hooks |
 | `scripts/` | the project's own checks: floorplan and scan targets, clock report, reset and scan-shift simulations |
 | `signoff/` | sign-off configuration and locked limits (no open item, so no pending list) |
-| `doc/` | specification, interface, review, constraints, floorplan, verification |
+| `doc/` | specification, interface, review, constraints, floorplan, DFT, flow, verification |
 | `runs/` | run table and records |
