@@ -127,7 +127,11 @@ What the run does not show
 
 * The SRAMs are the kit's abstract models with typical timing only, so
   paths through them and their power are estimates (the run's own notes).
-* DRC ran on 76 of the die's 378 windows, the draw of the default seed.
+* DRC ran on 76 of the die's 378 windows, the draw of the default seed. A
+  further ``signoff run --only drc --seed 2`` on the same GDS drew another 76
+  windows and passed too (``PASS  drc  3 of 3 items passed, 1292 s``; 39,368
+  markers in 16 rules that stock blocks break too). Windows that neither draw
+  took were not checked.
 * The kit has no LVS deck: LVS traced the GDS's metal and vias to the
   cells' pins; no device was extracted.
 * Setup at SS has 7.5 ps and hold at FF 3.6 ps of margin. The hold margin

@@ -74,7 +74,8 @@ Open:
   is not recorded here.
 * Margins are thin: setup 7.5 ps at SS and hold 3.6 ps at FF, the latter after an ECO
   swap of one leaf clock buffer.
-* DRC ran on 76 of 378 windows (the default draw), and LVS traces metal only.
+* DRC ran on 76 of 378 windows in the run, and on 76 more in a second draw
+  (`--seed 2`), both clean; the rest were not checked. LVS traces metal only.
 * The three store modules repeat their read-register logic (about 30 lines each);
   a shared module would serve them. It was left at the RTL freeze.
 * The stream decoder's protocol assertions can fire before reset in an RTL
