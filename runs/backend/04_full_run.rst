@@ -122,6 +122,28 @@ Coverage                        99.23% of lines, 98.84% of branches
 
 ``runs/signoff.csv`` holds the run's 18 recorded figures.
 
+Clock report
+------------
+
+``scripts/clock_report.tcl`` on ``6_final.odb`` with ``6_final.spef``, one
+corner a session, in the second ``make signoff`` run, with the ECO's swaps
+in the database (in the first run, without them, the worst port register
+at SS lay 14.1 ps from the mean)::
+
+    clk, all registers: 8049 pins, mean 303.7 ps, min 283.0, max 326.0, skew 43.0      (SS)
+    clk, port registers: 585 pins, mean 304.2 ps, min 288.3, max 318.3, skew 30.0
+    PASS  clk port registers within 50.0 ps of the mean 303.7 ps: worst 15.4 ps at u_sequencer.residual_y_q[21]$_DFFE_PP_/CLK, 0 of 585 over
+    clk, macro u_pose_store.u_pose_bank0.u_macro/clk at 271.6 ps (-32.2 ps from the mean)
+    clk, macro u_obs_store.u_obs_buf0.u_macro/clk at 283.8 ps (-19.9 ps from the mean)
+    hclk, all registers: 183 pins, mean 78.8 ps, min 77.4, max 80.1, skew 2.8
+    clk, all registers: 8049 pins, mean 232.8 ps, min 213.6, max 251.3, skew 37.7      (TT)
+    PASS  clock pin slew at most 60.0 ps: worst 56.5 ps at u_array.multiplier[4].u_mult.product[4]$_DFF_P_/CLK, 0 of 8232 over
+    clk, all registers: 8049 pins, mean 193.8 ps, min 176.2, max 213.9, skew 37.7      (FF)
+    CLOCK REPORT PASSED
+
+The other four macros lie within 6 ps of the mean at SS. Every macro is
+clocked at or before the registers' mean, which gives its inputs hold margin.
+
 What the run does not show
 --------------------------
 
