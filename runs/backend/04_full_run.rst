@@ -158,3 +158,21 @@ What the run does not show
   cells' pins; no device was extracted.
 * Setup at SS has 7.5 ps and hold at FF 3.6 ps of margin. The hold margin
   rests on the ECO's leaf-buffer swap of ``clkbuf_leaf_73_clk_regs``.
+
+From a fresh clone
+------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of c893f6d, with an empty build
+folder, rebuilt every stage from synthesis in about 2.5 hours. The router's
+counts matched the run above pass for pass (29,152 violations after the first
+pass, 3,921 after the third), the ECO chose the same four swaps, and::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS giraffa_rpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the same figures (setup +7.5 ps, hold +3.6 ps, 74,754 cells, 74.2 mW).
+The project's checks in the same target passed too: ``FLOORPLAN CHECK
+PASSED``, ``CLOCK REPORT PASSED`` at each corner, ``RESET SIM PASS`` and
+``SCAN SIM PASS: 12 chains``; the target ended without a failure.
+``lock`` was not applicable in that clone, which lay outside the project's
+folder; it passed in the run above.

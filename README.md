@@ -53,6 +53,10 @@ Closed:
 * Bit-exact Python reference model (`model/`) with its own accuracy checks.
 * Full RTL at full size with 14 multipliers and a six-cycle schedule, frozen at
   5793295 (`runs/rtl_freeze.rst`), and the self-checking testbench.
+* `make signoff NUM_CORES=8` from a fresh clone of c893f6d with an empty build folder
+  (about 2.5 hours): SIGNOFF PASS with the same figures, and its `record` check passed
+  against `runs/signoff.csv` (20 of 20 items); `lock` was not applicable there, since the
+  clone lay outside the project's folder.
 * The full flow to GDS with our own floorplan, pins, grid, scan swap and stitching,
   designed clock tree, route margins and an ECO stage of threshold-voltage swaps, and
   the `make signoff` target, whose run on 0658893 passed sign-off and every project
@@ -68,10 +72,6 @@ Closed:
 
 Open:
 
-* The `make signoff` run that passed started from a build folder that this session
-  had filled from synthesis on the same flow inputs (stage keys are content hashes),
-  not from a fresh clone. A run from a fresh clone was started after it; its outcome
-  is not recorded here.
 * Margins are thin: setup 7.5 ps at SS and hold 3.6 ps at FF, the latter after an ECO
   swap of one leaf clock buffer.
 * DRC ran on 76 of 378 windows in the run, and on 76 more in a second draw
