@@ -81,3 +81,10 @@ max = 6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64
+
+# OUTLINE AT RTL FREEZE
+# Five to one at 46% starting utilization on the frozen RTL gives a
+# 409.05 x 81.81 um core inside a 411.21 x 83.97 um die (34,529 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 34600
