@@ -396,12 +396,107 @@ Checks seen to fail
   ``waiting_q`` held at 0 (``batch 19 runnable 60 cycles after the last issue
   before it: record left in cycle 3637, expected 3641``).
 
+Faults in the project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/giraffa_rpu.toml`` has one ``[[fault]]`` row for each of our own checks,
+marked ``release = true``, so ``signoff run --release`` plants them. Each row puts
+the input of the check's bad case into a copy of the final build and runs the
+check as ``make signoff`` does. The row passes when the check passes on a clean
+copy and fails on the faulted one with the text under ``says``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Row
+     - Planted input
+     - Command
+     - Text on failure
+   * - ``floorplan_bad_database``
+     - The database of ``tests/cases/bad_floorplan.tcl`` as ``2_floorplan.odb`` and
+       ``6_final.odb``, ``tests/cases/bad_floorplan.mk`` as ``flow/config.mk`` and no
+       chain file (``tests/faults/bad_floorplan.sh``)
+     - ``make check-floorplan`` on ``6_final.odb``
+     - ``FAIL  core aspect ratio``
+   * - ``clocks_1ps_limit``
+     - Port registers held to 1 ps of the mean arrival
+       (``tests/faults/clock_skew_1ps.patch`` on the Makefile)
+     - ``make check-clocks``
+     - ``FAIL  clk port registers within 1.0 ps``
+   * - ``reset_valid_without_reset``
+     - ``tests/cases/reset_sim_valid_without_reset.patch`` on the RTL
+     - ``make check-reset-sim``
+     - ``UNKNOWN m_axis_tvalid``
+   * - ``scan_broken_link``
+     - The broken link of ``tests/cases/scan_sim_broken_link.tcl`` written into
+       ``6_final.odb`` (``tests/faults/scan_broken_link.tcl``)
+     - ``make check-scan-sim``
+     - ``FAIL  chain  5``
+
+The build folder is over 3 GB, so a copy holds a built file of over 1 MB only when
+the run reads it or a row lists it under ``needs``. The rows list
+``2_floorplan.odb``, ``6_final.odb``, ``6_final.spef`` and ``scan_chains.txt``.
+
+``--only`` and ``--release`` cannot be combined, and ``--only faults`` alone leaves
+the release rows out. We tried the rows with ``signoff run --only faults -j 1`` on a
+copy of the configuration without the ``release`` lines, against the build of the
+full run (``runs/backend/04_full_run.rst``). All four items passed in 655 s, one
+command at a time:
+
+==============================  ==========  ================================
+Row                             Clean copy  Faulted copy
+==============================  ==========  ================================
+``floorplan_bad_database``      13 s        1 s, exit 2
+``clocks_1ps_limit``            160 s       173 s, exit 2, three corners
+``reset_valid_without_reset``   5 s         5 s, exit 2
+``scan_broken_link``            148 s       2 s to edit, 137 s, exit 2
+==============================  ==========  ================================
+
+No ``--release`` run has planted them yet.
+
+Random start values
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the RTL from zeros. ``make check-random-start`` runs every test of
+the bench under Verilator from random flop and memory values
+(``--x-initial unique``, ``+verilator+rand+reset+2``) with the assertions on, for
+seeds 5, 6 and 7 (``RANDOM_START_SEEDS``). It is a CI step.
+
+On the frozen bench, seed 6 stopped the ``order`` test at 1 ns, before the
+reset had acted::
+
+    %Error: rpu_stream_decoder.sv:513: Assertion failed in giraffa_rpu_tb.dut.u_decoder: decoder: finish for a buffer that is not running
+
+The design's assertions all lie in the compute domain, and each is already off
+while its module's reset is asserted. The bench now also holds them off with
+``$assertoff`` from power-up until the first ``rst_n`` pulse ends, and turns
+them on with ``$asserton``. With that, 33 of 33 runs pass for seeds 5 to 7, and
+11 of 11 for seed 6 alone.
+
+We first tried the same arming inside the four RTL modules. Every form that
+synthesis could read moved the netlist, although the flop has no load (74,767,
+74,923 and 75,142 cells against 74,754), and the form that hid it from synthesis
+behind ``ifdef SYNTHESIS`` fails the ``design`` check, which allows a tool
+switch around assertions only. The RTL therefore stays as frozen, and a bench
+that starts the design from random values must hold the assertions off until
+the first compute reset ends, as this one does.
+
+``make check-random-start-bad`` shows that a protocol error after reset still
+fires. ``tests/cases/decoder_withdrawn_beat.sv`` drives the decoder alone with
+the same assertion control, and offers a pose header that it withdraws after
+one waiting cycle, which AXI4-Stream forbids. The run must stop with::
+
+    %Error: rpu_stream_decoder.sv:509: Assertion failed in decoder_withdrawn_beat.dut: decoder: a waiting beat was withdrawn before its handshake
+
+and the same stimulus with the header held until its handshake must finish
+clean.
+
 Open items
 ~~~~~~~~~~
 
-* With random initial values (``+verilator+rand+reset+2``) all eleven runs pass
-  under ``+verilator+seed+5``, but under seed 6 an assertion of
-  ``rpu_stream_decoder.sv`` (a finish for a buffer that does not run) fires at
-  1 ns, before the reset has acted. Sign-off runs the RTL from zeros, so it does
-  not show there.
-* ``gatesim`` waits for a netlist synthesized from the current RTL.
+* Six mutants survive in the default draw, each examined above as changing
+  nothing that a port can show.
+* The random-start runs cover three seeds in CI. A bench of another level that
+  starts this RTL from random values must hold the assertions off until the
+  first compute reset ends, as ours does.

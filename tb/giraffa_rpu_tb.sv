@@ -33,6 +33,17 @@ module giraffa_rpu_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
+  // ASSERTION CONTROL
+  // Every assertion of the design lies in the compute domain. They stay off from
+  // power-up until its first reset ends, so that start values, which are random
+  // in some simulations, are never judged. Inside the design each check is also
+  // off while its own reset is asserted.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // The fabric clock starts at an odd offset so that its edges never meet those of clk.
   initial begin
     #(0.37);
