@@ -36,16 +36,30 @@ OPENROAD = openroad -exit -no_splash -no_init -threads $(NUM_CORES)
 key = $(firstword $(shell { cat $(1); echo '$(2)'; } | sha1sum))
 
 SYNTH_KEY := $(call key,$(RTL_FILES) $(FLOW_SDC) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
+
+# The floorplan and every later stage follow the synthesized netlist, not the
+# RTL, so an RTL edit that leaves the netlist as it was (a comment or an
+# assertion) redoes synthesis alone. The netlist is only known after
+# synthesis, so each stage target below synthesizes first and then makes its
+# stage in a second make, which reads the keys afresh.
+NETLIST_KEY := $(call key,$(wildcard $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc) flow/config.mk,$(DONT_USE_CELLS))
 FLOORPLAN_KEY := $(call key,flow/floorplan.mk flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
-  flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl,$(SYNTH_KEY))
+  flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl,$(NETLIST_KEY))
 GPLACE_KEY := $(call key,flow/place.mk flow/scan_stitch.tcl flow/netlist_trace.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,flow/place_repair.tcl,$(GPLACE_KEY))
 
-.PHONY: help synth floorplan gplace place ci-flow check-flow check-floorplan picture-routed \
+STAGES := floorplan gplace place cts grt route eco final
+
+.PHONY: $(STAGES) $(addsuffix -stage,$(STAGES))
+
+$(STAGES): synth
+	@$(MAKE) --no-print-directory $@-stage
+
+.PHONY: help synth ci-flow check-flow check-floorplan picture-routed \
   bad-database check-floorplan-bad check-flow-bad grid-drop picture ci ci-steps signoff-design signoff-early clean-flow
 
 help:
-	@echo "make synth | floorplan | place | ci-flow | grid-drop | picture | ci"
+	@echo "make synth | floorplan | place | cts | grt | route | eco | final | views | signoff | release | ci"
 
 $(STAMPS):
 	mkdir -p $@
@@ -61,15 +75,15 @@ $(STAMPS)/synth-$(SYNTH_KEY): | $(STAMPS)
 	touch $@
 
 # FLOORPLAN, MACROS, PINS, TAPS AND GRID
-floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
+floorplan-stage: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 
-$(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
 	rm -f $(STAMPS)/floorplan-*
 	$(ORFS) do-floorplan
 	touch $@
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-gplace: $(STAMPS)/gplace-$(GPLACE_KEY)
+gplace-stage: $(STAMPS)/gplace-$(GPLACE_KEY)
 
 $(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	rm -f $(STAMPS)/gplace-*
@@ -77,7 +91,7 @@ $(STAMPS)/gplace-$(GPLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	touch $@
 
 # REPAIR, DETAILED PLACEMENT AND TIMING REPORT
-place: $(STAMPS)/place-$(PLACE_KEY)
+place-stage: $(STAMPS)/place-$(PLACE_KEY)
 	$(MAKE) --no-print-directory check-flow STAGE_ODB=$(RESULTS)/3_place.odb STAGE_LEGAL=1
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/3_place.odb
 
@@ -136,7 +150,7 @@ check-flow-bad: bad-database
 	@echo "check_flow rejected the bad database"
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := signoff-design check-reset-sim check-reset-sim-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
+CI_STEPS := signoff-design check-reset-sim check-reset-sim-bad check-random-start check-random-start-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -172,9 +186,9 @@ clean-flow:
 # CLOCK TREE
 CTS_KEY := $(call key,flow/cts.mk flow/cts_tree.tcl flow/cts_repair.tcl constraints/flow.sdc,$(PLACE_KEY))
 
-.PHONY: cts check-clocks check-clocks-bad
+.PHONY: check-clocks check-clocks-bad
 
-cts: $(STAMPS)/cts-$(CTS_KEY)
+cts-stage: $(STAMPS)/cts-$(CTS_KEY)
 	$(MAKE) --no-print-directory check-clocks CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_SPEF= CLOCK_WIRE_LAYER=M5
 
 $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
@@ -225,16 +239,14 @@ ROUTE_FILES := flow/route.mk flow/route_margins.tcl flow/route_report.tcl
 GRT_KEY := $(call key,$(ROUTE_FILES),grt $(CTS_KEY))
 ROUTE_KEY := $(call key,$(ROUTE_FILES),route $(GRT_KEY))
 
-.PHONY: grt route
-
-grt: $(STAMPS)/grt-$(GRT_KEY)
+grt-stage: $(STAMPS)/grt-$(GRT_KEY)
 
 $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/grt-*
 	$(ORFS) do-5_1_grt
 	touch $@
 
-route: $(STAMPS)/route-$(ROUTE_KEY)
+route-stage: $(STAMPS)/route-$(ROUTE_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	rm -f $(STAMPS)/route-*
@@ -251,9 +263,7 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
 ECO_KEY := $(call key,flow/eco_load.tcl flow/eco.tcl flow/eco_apply.tcl,eco $(ECO_SETTINGS) $(ROUTE_KEY))
 
-.PHONY: eco
-
-eco: $(STAMPS)/eco-$(ECO_KEY)
+eco-stage: $(STAMPS)/eco-$(ECO_KEY)
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
@@ -264,9 +274,7 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # FINAL DATABASE, REPORT AND GDS
 FINAL_KEY := $(call key,flow/final.mk flow/final_report.tcl,$(ECO_KEY))
 
-.PHONY: final
-
-final: $(STAMPS)/final-$(FINAL_KEY)
+final-stage: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/final-*
@@ -275,30 +283,109 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	touch $@
 
 # HAND-OFF VIEWS
+# views-only writes the views from the final database without remaking it,
+# then reads each one back in the tool that consumes it.
 VIEWS := $(CURDIR)/build/views
-VIEWS_RUN = $(ORFS) run VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS)
+VIEWS_BAD = $(VIEWS)-bad
+PYTHON_EXE ?= python3
+VIEWS_RUN = $(ORFS) run VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) LOG_DIR=$(VIEWS)/logs
 
-.PHONY: views
+.PHONY: views views-only views-check views-check-bad views-commit
 
 views: final
+	@$(MAKE) --no-print-directory views-only
+
+views-only:
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	mkdir -p $(VIEWS)/logs
+	@step() { \
+	  stem=$$1; shift; \
+	  echo "$$stem"; \
+	  $(VIEWS_RUN) RUN_LOG_NAME_STEM=$$stem "$$@" > /dev/null 2>&1 || { \
+	    grep -E "ERROR|Error" $(VIEWS)/logs/$$stem.log; echo "$$stem failed, see $(VIEWS)/logs/$$stem.log"; exit 1; }; \
+	}; \
+	step views_abstract RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl; \
+	step views_scan RUN_SCRIPT=$(CURDIR)/flow/views_scan.tcl; \
 	for corner in slow typical fast; do \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$$corner \
-	    VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/func.sdc || exit 1; \
-	done
+	  step views_timing_$$corner RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl VIEWS_CORNER=$$corner \
+	    VIEWS_SDC=$(CURDIR)/constraints/func.sdc; \
+	done; \
 	for mode in func shift; do \
-	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
-	    VIEWS_MODE=$$mode VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc || exit 1; \
+	  for corner in slow typical fast; do \
+	    step views_sdc_$${mode}_$$corner RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl VIEWS_MODE=$$mode \
+	      VIEWS_CORNER=$$corner VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc; \
+	  done; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/giraffa_rpu.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/giraffa_rpu.v
 	ls -l $(VIEWS)
+	$(MAKE) --no-print-directory views-check
+
+# READ-BACK CHECKS
+# OpenROAD reads the LEF, Liberty and SPEF views with the final database,
+# each SDC on the netlist, and times each SDC on the final database at its
+# own corner. yosys reads the netlist and the chain file, KLayout the GDS.
+# All of them run even when one fails.
+VIEWS_SDC_STEPS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(1)-$(mode)-$(corner)))
+
+views-check:
+	@mkdir -p $(VIEWS)/logs; \
+	status=0; \
+	for step in database $(call VIEWS_SDC_STEPS,constraints) $(call VIEWS_SDC_STEPS,timing); do \
+	  log=$(VIEWS)/logs/views_check_$$step.log; \
+	  case=$${step#*-}; \
+	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_check.tcl RUN_LOG_NAME_STEM=views_check_$$step \
+	    VIEWS_CHECK_STEP=$${step%%-*} VIEWS_MODE=$${case%-*} VIEWS_CORNER=$${case#*-} > /dev/null 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)  " $$log; \
+	  if ! grep -q "^VIEWS CHECK" $$log; then echo "FAIL  $$step check did not complete, see $$log"; status=1; fi; \
+	done; \
+	python3 flow/views_check_netlist.py $(VIEWS) 2>&1 | grep -v "^VIEWS CHECK" || status=1; \
+	$(PYTHON_EXE) flow/views_check_gds.py $(VIEWS) 2>&1 | grep -v "^VIEWS CHECK" || status=1; \
+	if [ $$status -eq 0 ]; then verdict="VIEWS CHECK PASS"; else verdict="VIEWS CHECK FAIL"; fi; \
+	echo "$$verdict: $(VIEWS)" | tee $(VIEWS)/logs/views_check.txt; \
+	exit $$status
+
+# Every bad view must fail its own check, and the good ones among them pass.
+views-check-bad:
+	rm -rf $(VIEWS_BAD)
+	$(PYTHON_EXE) flow/views_bad.py $(VIEWS) $(VIEWS_BAD)
+	if $(MAKE) --no-print-directory views-check VIEWS=$(VIEWS_BAD) > $(VIEWS_BAD)/check.log 2>&1; then \
+	  cat $(VIEWS_BAD)/check.log; echo "views-check passed the bad views"; exit 1; \
+	fi
+	grep -E "^(PASS|FAIL|VIEWS CHECK)" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu.lef  *missing or empty" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu_typical.lib  *does not read" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  Liberty corners " $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu_slow.spef  *missing or empty" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu_typical.spef " $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu_func_slow.sdc .*s_axis_tuser" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  Arrivals shift slow and fast  *[0-9]* of [0-9]* port delays are equal" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  Port timing func fast .* hold -" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu.v  *modules spare_cells.* cells, the database has" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu_scan_chains.txt  *chain 5 lists 731 cells" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL  giraffa_rpu.gds  *top cells giraffa_rpu_spare" $(VIEWS_BAD)/check.log
+	grep -q "^PASS  giraffa_rpu_slow.lib " $(VIEWS_BAD)/check.log
+	grep -q "^PASS  giraffa_rpu_fast.spef " $(VIEWS_BAD)/check.log
+	grep -q "^PASS  giraffa_rpu_shift_fast.sdc " $(VIEWS_BAD)/check.log
+	grep -q "^PASS  Port timing shift fast " $(VIEWS_BAD)/check.log
+	grep -q "^VIEWS CHECK FAIL" $(VIEWS_BAD)/check.log
+	@echo "views-check rejected every bad view"
+
+# COMMITTED VIEWS
+# The LEF abstract and the Liberty models are committed under views/ and
+# held equal to the built ones at sign-off. Copy them after a full run.
+views-commit:
+	grep -q "^VIEWS CHECK PASS" $(VIEWS)/logs/views_check.txt
+	mkdir -p views
+	cp $(VIEWS)/giraffa_rpu.lef views/giraffa_rpu.lef
+	for corner in slow typical fast; do \
+	  cp $(VIEWS)/giraffa_rpu_$$corner.lib views/giraffa_rpu_$$corner.lib || exit 1; \
+	done
 
 # SIGN-OFF
 # Every stage is rebuilt as its inputs require, then the sign-off command
-# and the project's own checks run. All of them run even when one fails.
+# and the project's own checks run, with the bad views and the slack of each
+# clock group on the run's parasitics. All of them run even when one fails.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
@@ -310,15 +397,20 @@ signoff: views
 	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
-	for target in check-reset-sim check-scan-sim; do \
-	  if $(MAKE) -n $$target > /dev/null 2>&1; then \
-	    $(MAKE) --no-print-directory $$target || status=1; \
-	  else \
-	    echo "FAIL  make target $$target is missing"; status=1; \
-	  fi; \
+	for target in check-reset-sim check-scan-sim views-check-bad report-clock-groups; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
 	exit $$status
+
+# RELEASE
+# The same run under the release bars: nothing may stand open, and the faults
+# in the project's own checks are planted. A release compares its figures with
+# runs/signoff.csv, so that file comes from an earlier run with --record.
+.PHONY: release
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_OUT=build/signoff/release SIGNOFF_ARGS=--release
 
 # FOUR-STATE RESET SIMULATION
 DFT_BUILD := $(CURDIR)/build/dft
@@ -345,6 +437,37 @@ check-reset-sim-bad:
 	grep -q "^RESET SIM FAIL: [0-9]* of [0-9]* samples" $(RESET_SIM_BAD)/check.log
 	@echo "the reset simulation rejected the valid without reset"
 
+# RANDOM-START SIMULATION
+# The bench on the RTL from random flop and memory values, assertions on.
+RANDOM_START_SEEDS ?= 5 6 7
+
+.PHONY: check-random-start check-random-start-bad
+
+check-random-start:
+	mkdir -p $(DFT_BUILD)
+	RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" scripts/random_start/run.sh $(DFT_BUILD)/random_start \
+	  $(RTL_FILES) 2>&1 | tee $(DFT_BUILD)/random_start.log
+
+# A header beat withdrawn after its waiting cycle, some cycles after reset,
+# must fire the decoder's protocol assertion, and the same stimulus without
+# the withdrawal must not.
+ASSERT_BAD := $(DFT_BUILD)/withdrawn_beat
+
+check-random-start-bad:
+	rm -rf $(ASSERT_BAD)
+	mkdir -p $(ASSERT_BAD)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module decoder_withdrawn_beat --Mdir $(ASSERT_BAD)/obj -o harness rtl/rpu_pkg.sv \
+	  rtl/rpu_stream_decoder.sv tests/cases/decoder_withdrawn_beat.sv > $(ASSERT_BAD)/build.log 2>&1
+	$(ASSERT_BAD)/obj/harness > $(ASSERT_BAD)/held.log 2>&1
+	grep -q "^STIMULUS DONE" $(ASSERT_BAD)/held.log
+	if $(ASSERT_BAD)/obj/harness +withdraw > $(ASSERT_BAD)/withdrawn.log 2>&1; then \
+	  cat $(ASSERT_BAD)/withdrawn.log; echo "the decoder took a withdrawn beat without an assertion"; exit 1; \
+	fi
+	grep "Assertion failed" $(ASSERT_BAD)/withdrawn.log
+	grep -q "decoder: a waiting beat was withdrawn before its handshake" $(ASSERT_BAD)/withdrawn.log
+	@echo "the decoder's assertion fired on the withdrawn beat"
+
 # SCAN SHIFT SIMULATION
 SCAN_SIM_STAGE ?= 6_final
 SCAN_SIM_WORK = $(DFT_BUILD)/scan/$(VARIANT)-$(SCAN_SIM_STAGE)
@@ -366,3 +489,48 @@ check-scan-sim-bad:
 	grep -q "^FAIL  chain  5 " $(SCAN_SIM_WORK)-bad.log
 	grep -q "^SCAN SIM FAIL: 1 of " $(SCAN_SIM_WORK)-bad.log
 	@echo "the scan simulation rejected the broken chain"
+
+# CLOCK GROUP REPORT
+# Worst setup and hold slack of each clock group in func and shift, at SS
+# and FF, on the parasitics that the sign-off run extracted.
+CLOCK_GROUP_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_GROUP_SPEF_SS ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics/SS.spef
+CLOCK_GROUP_SPEF_FF ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef
+CLOCK_GROUP_OUT ?= $(REPORTS)/clock_groups.txt
+CLOCK_GROUP_BAD = $(basename $(abspath $(CLOCK_GROUP_OUT)))_bad
+
+.PHONY: report-clock-groups report-clock-groups-bad
+
+report-clock-groups:
+	@mkdir -p $(dir $(abspath $(CLOCK_GROUP_OUT)))
+	@rm -f $(CLOCK_GROUP_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	  spef=$(abspath $(CLOCK_GROUP_SPEF_SS)); \
+	  if [ $$corner = FF ]; then spef=$(abspath $(CLOCK_GROUP_SPEF_FF)); fi; \
+	  for mode in func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_groups.tcl RUN_LOG_NAME_STEM=$(notdir $(basename $(CLOCK_GROUP_OUT)))_$${mode}_$$corner \
+	      LOG_DIR=$(dir $(abspath $(CLOCK_GROUP_OUT))) CLOCK_GROUP_MODE=$$mode CLOCK_GROUP_CORNER=$$corner \
+	      CLOCK_GROUP_ODB=$(abspath $(CLOCK_GROUP_ODB)) CLOCK_GROUP_SPEF=$$spef \
+	      CLOCK_GROUP_SDC=$(CURDIR)/constraints/$$mode.sdc CLOCK_GROUP_OUT=$(abspath $(CLOCK_GROUP_OUT)) \
+	      2>&1 | grep -E "^(FAIL |$$mode )" || { \
+	      status=1; echo "FAIL  $$mode $$corner: the session ended with an error" | tee -a $(CLOCK_GROUP_OUT); }; \
+	  done; \
+	done; \
+	exit $$status
+
+# A missing SPEF at SS and a SPEF cut after its first 1000 nets at FF must
+# both fail.
+report-clock-groups-bad:
+	mkdir -p $(dir $(CLOCK_GROUP_BAD))
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(CLOCK_GROUP_SPEF_FF) > $(CLOCK_GROUP_BAD).spef
+	if $(MAKE) --no-print-directory report-clock-groups CLOCK_GROUP_OUT=$(CLOCK_GROUP_BAD).txt \
+	  CLOCK_GROUP_SPEF_SS=$(CLOCK_GROUP_BAD)_missing.spef CLOCK_GROUP_SPEF_FF=$(CLOCK_GROUP_BAD).spef \
+	  > $(CLOCK_GROUP_BAD).log 2>&1; then \
+	  cat $(CLOCK_GROUP_BAD).log; echo "the clock group report passed bad parasitics"; exit 1; \
+	fi
+	grep "^FAIL" $(CLOCK_GROUP_BAD).txt
+	grep -q "^FAIL  func SS: missing file .*_bad_missing.spef" $(CLOCK_GROUP_BAD).txt
+	grep -q "^FAIL  func FF: .* annotates [0-9]* of [0-9]* routed nets" $(CLOCK_GROUP_BAD).txt
+	rm -f $(CLOCK_GROUP_BAD).spef
+	@echo "the clock group report rejected both bad SPEFs"

@@ -73,3 +73,56 @@ reason = "the status word is held while the word request is high and is taken on
 scheme = "qualified"
 from = ["u_ahb_regs.hold_records_q", "u_ahb_regs.hold_conflicts_q", "u_ahb_regs.hold_saturated_q", "u_ahb_regs.hold_depth_q"]
 reason = "the counter snapshot is held from the snapshot request until the fabric side has taken it on the synchronized acknowledge"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models are committed (make views-commit) and
+# must equal the ones that make views has just built.
+[[rebuilt]]
+committed = "views/giraffa_rpu.lef"
+built = "build/views/giraffa_rpu.lef"
+
+[[rebuilt]]
+committed = "views/giraffa_rpu_slow.lib"
+built = "build/views/giraffa_rpu_slow.lib"
+
+[[rebuilt]]
+committed = "views/giraffa_rpu_typical.lib"
+built = "build/views/giraffa_rpu_typical.lib"
+
+[[rebuilt]]
+committed = "views/giraffa_rpu_fast.lib"
+built = "build/views/giraffa_rpu_fast.lib"
+
+# FAULTS IN THE PROJECT'S OWN CHECKS
+# Each row plants the input of the check's bad case in the final build and runs
+# the check as make signoff does.
+[[fault]]
+name = "floorplan_bad_database"
+build = "bash tests/faults/bad_floorplan.sh"
+command = "make check-floorplan STAGE_ODB=build/flow/results/asap7/giraffa_rpu/base/6_final.odb"
+says = "FAIL  core aspect ratio"
+needs = ["build/flow/results/asap7/giraffa_rpu/base/2_floorplan.odb", "build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "clocks_1ps_limit"
+patch = "tests/faults/clock_skew_1ps.patch"
+command = "make check-clocks"
+says = "FAIL  clk port registers within 1.0 ps"
+needs = ["build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "reset_valid_without_reset"
+build = "patch -s -p1 < tests/cases/reset_sim_valid_without_reset.patch"
+command = "make check-reset-sim"
+says = "UNKNOWN m_axis_tvalid"
+release = true
+
+[[fault]]
+name = "scan_broken_link"
+build = "openroad -exit -no_splash -no_init -threads 1 tests/faults/scan_broken_link.tcl"
+command = "make check-scan-sim"
+says = "FAIL  chain  5 "
+needs = ["build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/scan_chains.txt"]
+release = true

@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# Only for the copy that signoff makes: the bad case of check-floorplan-bad
+# overwrites the floorplan and final databases and flow/config.mk there.
+results=build/flow/results/asap7/giraffa_rpu/base
+make --no-print-directory bad-database
+cp build/flow/bad/bad.odb "$results/2_floorplan.odb"
+cp build/flow/bad/bad.odb "$results/6_final.odb"
+cp tests/cases/bad_floorplan.mk flow/config.mk
+rm -f "$results/scan_chains.txt"
