@@ -20,14 +20,15 @@ the same drive under the same name, with SE on ``scan_en``. After global placeme
 Chain                   Clock     Length  End to end
 ======================  ========  ======  =============
 0                       ``hclk``  183     inverting
-1, 4, 8                 ``clk``   730     not inverting
-2, 3, 5 to 7, 9 to 11   ``clk``   731     inverting
+1, 4, 8                 ``clk``   731     inverting
+2, 3, 5 to 7, 9 to 11   ``clk``   732     not inverting
 ======================  ========  ======  =============
 
-The lengths are those of the placed database of variant ``base`` (8,221 scan
-flops in all). Chain 0 holds every ``hclk`` flop. The ``clk`` flops are sorted
-from west to east and cut into eleven equal slices, one a chain, so every chain
-stays well under the limit of about 1,000 flops. Inside a slice the chain runs
+The lengths are those of ``scan_chains.txt`` from the ``make signoff`` run on a
+fresh clone of c893f6d (8,232 scan flops in all), and the shift simulation found
+the same chains in that run's final database. Chain 0 holds every ``hclk`` flop.
+The ``clk`` flops are sorted from west to east and cut into eleven equal slices,
+one a chain, so every chain stays well under the limit of about 1,000 flops. Inside a slice the chain runs
 through 5.4 um bands in alternating directions. A flop's clock is found by
 tracing its clock pin back through buffers and clock gates to the port. The
 first stage of an ``rpu_sync`` is moved away from the end of its chain, so that
@@ -42,7 +43,7 @@ Inversion and lockup latches
 
 SDFH has only an inverted output, and the stitch connects each QN straight to the
 next SI. Every stage therefore inverts, and a chain inverts end to end when its
-length plus the inverters on its links is odd. The placed database has no
+length plus the inverters on its links is odd. The final database has no
 inverter on any link, so the parity follows the length (table above). Buffers and
 hold cells that later steps put on a link change nothing, and an inverter there
 is counted by the shift simulation.
@@ -132,7 +133,10 @@ compile or run the design.
 Results
 -------
 
-Scan shift simulation on ``3_place.odb`` of variant ``base`` (74,177 cells and
+Both checks ran in the ``make signoff`` run on a fresh clone of c893f6d
+(``runs/backend/04_full_run.rst``).
+
+Scan shift simulation on ``6_final.odb`` of variant ``base`` (80,326 cells and
 6 macros in the netlist), with 2 threads:
 
 ==================  ==============================================================
@@ -140,57 +144,57 @@ Item                Result
 ==================  ==============================================================
 Trace               12 chains, every link as in ``scan_chains.txt``, no inverter
                     on any link
-Shift               12 of 12 chains pass, 763 bits each at a latency of 183, 730
-                    or 731 cycles
-Run time            2 min 9 s and 2 min 26 s in two runs (the shift 0.6 s)
+Shift               12 of 12 chains pass, 764 bits each at a latency of 183, 731
+                    or 732 cycles
+Run time            Verilator build 115 s, shift 0.6 s
 ==================  ==============================================================
+
+The log ends with::
+
+    PASS  chain  1   731 flops,     inverting, 764 bits out at latency 731
+    PASS  chain  2   732 flops, not inverting, 764 bits out at latency 732
+    ...
+    PASS  chain 11   732 flops, not inverting, 764 bits out at latency 732
+    SCAN SIM PASS: 12 chains
 
 ``make check-scan-sim-bad`` sources ``tests/cases/scan_sim_broken_link.tcl`` into
 the netlist step. It connects the SI of the 301st flop of chain 5 to the SI net of
-the 300th, so the chain skips one stage. The run then gives::
+the 300th, so the chain skips one stage. On the same final database,
+``scripts/scan_sim/run.sh`` with the target's settings in a scratch folder gives
+(2 min 33 s)::
 
-    TRACE chain 5: SI of u_operands.world_q\[289\]$_DFFE_PP_ comes from u_operands.world_q\[298\]$_DFFE_PP_, not u_operands.world_q\[291\]$_DFFE_PP_
-    FAIL  chain  5   731 flops, 17 of 763 bits wrong, trace faults, the pattern leaves at latency 730, not inverted
+    TRACE chain 5: SI of u_operands.world_q\[23\]$_DFFE_PP_ comes from u_operands.world_q\[295\]$_DFFE_PP_, not u_operands.world_q\[18\]$_DFFE_PP_
+    FAIL  chain  5   732 flops, 17 of 764 bits wrong, trace faults, the pattern leaves at latency 731    , inverted
     SCAN SIM FAIL: 1 of 12 chains
 
 and the other eleven chains pass.
 
-The reset simulation cannot run on the current RTL, because Icarus 13.0 stops at
-elaboration on these constructs:
+The reset simulation of the frozen RTL passed with 1,867 samples and 9 register
+reads, none unknown. STATUS read 0x080 (compute_reset) in the first cycle after
+both resets and around the compute reset, and 0 otherwise. The log gives::
 
-=============================  =========  ==============================================
-File                           Lines      Construct
-=============================  =========  ==============================================
-``rtl/rpu_stream_decoder.sv``  207, 212   ``state_d = s_axis_tlast ? HEADER : POSE_B``,
-                                          a conditional of two enum labels assigned to
-                                          an enum (Icarus asks for a cast)
-``rtl/rpu_stream_decoder.sv``  409 to     ``loading_next[outcome][buffer]`` and the
-                               440        like, two variable indices into a
-                                          two-dimensional packed array
-``rtl/rpu_mult.sv``            56 to 71   ``row[i][2*i+k] = partial[i][k]``, the same
-                                          construct on both sides
-``rtl/rpu_mult.sv``            170, 207   ``class_result``, a ``logic`` array driven by
-                                          ``assign`` in one generate branch and by
-                                          ``always_comb`` in the other
-=============================  =========  ==============================================
+    STATUS 00000080 in the first cycle after both resets
+    STATUS 00000000 40 hclk cycles after both resets
+    STATUS 00000080 during the compute reset
+    STATUS 00000080 in the first cycle after the compute reset
+    STATUS 00000000 40 hclk cycles after the compute reset
+    STATUS 00000000 in the first cycle after the fabric reset
+    STATUS 00000000 40 hclk cycles after the fabric reset
+    RESET SIM PASS: 1867 samples and 9 register reads, none unknown
 
-Until these are rewritten, ``check-reset-sim`` fails with the compiler's errors,
-and ``check-reset-sim-bad`` fails too, since it can no longer show the failure it
-expects. On a scratch copy of the RTL with only these lines rewritten (outside the
-repository), the run passed with 1,867 samples and 9 register reads, none unknown.
-STATUS read 0x080 (compute_reset) in the first cycle after both resets and around
-the compute reset, and 0 otherwise. With ``tests/cases/reset_sim_valid_without_reset.patch``
-applied to that copy, which removes the reset of the packer's output valid, the run
-failed with 363 of 1,867 samples unknown, the first being::
+``make check-reset-sim-bad`` applies
+``tests/cases/reset_sim_valid_without_reset.patch`` to a copy of the RTL, which
+removes the reset of the packer's output valid. On such a copy of the RTL of
+c893f6d, ``scripts/reset_sim/run.sh`` in a scratch folder failed with 363 of 1,867
+samples unknown, the first being::
 
     UNKNOWN m_axis_tvalid = x at 28.0 ns (after both resets)
 
 Open items
 ----------
 
-* The reset simulation waits for the four constructs above to be rewritten.
-* The scan shift simulation has run on the placed database only. The default,
-  ``6_final``, does not exist yet.
 * Both simulations use zero delay, so neither judges shift hold or the reset
   timing.
-* Neither check is among the CI steps. ``make signoff`` runs both.
+* The reset simulation and its bad case are CI steps. The scan shift simulation
+  reads ``6_final.odb``, which CI does not build, so only ``make signoff`` runs
+  it.

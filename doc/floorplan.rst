@@ -26,23 +26,32 @@ With ``H`` the core height and ``A`` the area of cells and macros:
 * ``5 H^2 = A / 0.46``
 * ``H`` is rounded to a multiple of 0.27 um, and ``W = 5 H``.
 
-The synthesis in the run record "Placement with the grid change" gave
-these figures.
+The synthesis of the frozen RTL (commit 5793295, run record "RTL freeze")
+gave these figures in the ``make signoff`` run from a fresh clone of c893f6d
+(run record "Full pass of the committed RTL", section "From a fresh clone"),
+as ``flow/floorplan.tcl`` printed them.
 
-=================================  ==================
+=================================  ===============================
 Quantity                           Value
-=================================  ==================
-Standard cells, scan flops         9,621.2 um2
+=================================  ===============================
+Standard cells, scan flops         9,438.7 um2
 Macros (2 x 1,556.1 + 4 x 702.2)   5,921.2 um2
-Core, 304 rows                     410.40 x 82.08 um
-Utilization at the floorplan       46.1%
-Die, 1.08 um margin                412.56 x 84.24 um
-=================================  ==================
+Core, 303 rows                     409.05 x 81.81 um
+Utilization at the floorplan       45.9%
+Die, 1.08 um margin                411.21 x 83.97 um (34,529 um2)
+=================================  ===============================
 
-The plan estimated 8,200 um2 of cells and a 392 x 78 um core. This
-synthesis has 76,463 cells and 8,221 flops, so the strip came out 5% longer
-and taller than planned. The outline follows the netlist, so it moves with
-the multiplier count until the RTL is frozen.
+The plan estimated 8,200 um2 of cells and a 392 x 78 um core. The frozen
+netlist has 74,754 cells and 8,232 flops, so the strip came out 4% longer
+and 5% taller than planned. The floorplan check reads 45.92% on
+``2_floorplan.odb``, which also counts the 130 tie cells added after the
+outline is sized.
+
+The outline followed the netlist until the RTL was frozen. As the
+specification requires, it then joined the locked limits, which bound the
+die area to at most 34,600 um2 (``die_area_um2`` in sign-off). One more row
+would give a 412.56 x 84.24 um die of 34,754 um2 and fail that goal, so the
+outline is now fixed.
 
 The 1.08 um margin between die and core holds the pins and keeps the first
 row clear of the die edge.
@@ -60,12 +69,13 @@ Instance          Macro            Size (um)     Orient  x (um)
 ``u_obs_buf0``    fakeram_256x64   16.72 x 42.0  MY      1.08
 ``u_lm_bank0``    fakeram_256x64   16.72 x 42.0  MY      34.00
 ``u_pose_bank0``  fakeram7_64x256  33.25 x 46.8  MY      66.92
-``u_pose_bank1``  fakeram7_64x256  33.25 x 46.8  R0      312.39
-``u_lm_bank1``    fakeram_256x64   16.72 x 42.0  R0      361.84
-``u_obs_buf1``    fakeram_256x64   16.72 x 42.0  R0      394.76
+``u_pose_bank1``  fakeram7_64x256  33.25 x 46.8  R0      311.04
+``u_lm_bank1``    fakeram_256x64   16.72 x 42.0  R0      360.49
+``u_obs_buf1``    fakeram_256x64   16.72 x 42.0  R0      393.41
 ================  ===============  ============  ======  ========
 
-The sizes and positions follow from a few rules:
+The positions are those of the final database of the fresh-clone run,
+and they follow from a few rules:
 
 * The end macros sit flush with the west and east core edges, so no row
   is left between a macro and the edge.
@@ -79,10 +89,10 @@ The sizes and positions follow from a few rules:
 * The macro pins lie on the M4 tracks only if the macro origin is a
   multiple of 48 nm, so each macro is lowered to the nearest such multiple
   under the core edge. Its top edge then ends less than 48 nm under the
-  core's.
+  core's (42 nm in the final database).
 
 The centre between the two pose banks is then
-``410.40 - 2 x (16.72 + 16.72 + 33.25 + 2 x 16.2) = 212.2 um`` wide and
+``409.05 - 2 x (16.72 + 16.72 + 33.25 + 2 x 16.2) = 210.87 um`` wide and
 holds the full height of the core. The pose words, the widest and most
 frequent reads, enter it straight from the pose banks' pin edges.
 
@@ -94,10 +104,10 @@ Below the macro row the rows run the full width of the core.
 ========================  ===========  =============================================
 Band                      Height (um)  Contents
 ========================  ===========  =============================================
-Under the pose banks      34.2         Pose read pipelines, pose-read arbiter
-Under the other macros    39.0         Sequencer, landmark and observation reads
-West end, lower band      39.0         AHB-Lite registers, fabric side of crossings
-Centre                    82.1         Decoder (north), operand network, multiplier
+Under the pose banks      33.9         Pose read pipelines, pose-read arbiter
+Under the other macros    38.7         Sequencer, landmark and observation reads
+West end, lower band      38.7         AHB-Lite registers, fabric side of crossings
+Centre                    81.8         Decoder (north), operand network, multiplier
                                        array, reduction trees, reciprocal, packer
                                        (south)
 ========================  ===========  =============================================
@@ -112,19 +122,20 @@ Pins are placed by ``flow/pins.tcl`` after the macros, fixed, on the track
 grid of their layer. Each group alternates between two layers, so pins of one
 layer are twice the listed pitch apart.
 
-================================  ====  =====  ==============  ==========  ======
-Group                             Pins  Edge   Span (um)       Pitch (um)  Layers
-================================  ====  =====  ==============  ==========  ======
-``s_axis_*``                      131   north  120.1 to 292.4  1.32        M5, M7
-``m_axis_*``                      131   south  120.1 to 292.4  1.32        M5, M7
-Scan, clocks, resets, AHB-Lite    115   west   2.1 to 38.1     0.32        M4, M6
-================================  ====  =====  ==============  ==========  ======
+================================  ====  =====  ==================  ==========  ======
+Group                             Pins  Edge   Span (um)           Pitch (um)  Layers
+================================  ====  =====  ==================  ==========  ======
+``s_axis_*``                      131   north  120.156 to 291.036  1.31        M5, M7
+``m_axis_*``                      131   south  120.156 to 291.036  1.31        M5, M7
+Scan, clocks, resets, AHB-Lite    115   west   2.076 to 37.788     0.31        M4, M6
+================================  ====  =====  ==================  ==========  ======
 
-The long-edge spans lie over and under the centre, and the west span lies
-below the macro row. The stream pins keep 20 um clear of the pose banks, whose pin edges carry
-520 signals each. On the west edge the order from the south is
-``scan_out``, ``scan_in``, ``scan_en``, ``clk``, ``rst_n``, ``hclk``,
-``hresetn`` and the AHB-Lite slave. The pins stop 2 um under the keep-out of
+The spans are those of the final database of the fresh-clone run. The
+long-edge spans lie over and under the centre, and the west span lies
+below the macro row. The stream pins keep 20 um clear of the pose banks,
+whose pin edges carry 520 signals each. On the west edge the order from the
+south is ``scan_out``, ``scan_in``, ``scan_en``, ``clk``, ``rst_n``,
+``hclk``, ``hresetn`` and the AHB-Lite slave. The pins stop 2 um under the keep-out of
 ``u_obs_buf0``, because a pin beside the macro could only be reached through
 the 1.08 um margin.
 

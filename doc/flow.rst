@@ -7,8 +7,14 @@ project's ``Makefile``. Each stage's results lie in
 ``build/flow/results/asap7/giraffa_rpu/VARIANT/`` (``VARIANT`` defaults to
 ``base``), and a stage runs again only when the content of its inputs changes:
 the key of each stage is a hash of its input files and of the key of the stage
-before it (``build/flow/stamps``). ``flow/config.mk`` itself is part of the
-synthesis key, so an edit there rebuilds everything.
+before it (``build/flow/stamps``). Synthesis is keyed by the RTL, the SDC and
+``flow/config.mk``. The floorplan, and so every later stage, is keyed by the
+synthesized netlist (``1_2_yosys.v`` and ``1_synth.sdc``) and
+``flow/config.mk``, and not by the RTL, so an RTL edit that leaves the netlist
+as it was redoes synthesis alone. Since the netlist is known only after
+synthesis, each stage target synthesizes first and then makes its stage in a
+second make (``make floorplan`` runs ``make floorplan-stage``, and so on). An
+edit of ``flow/config.mk`` still rebuilds everything.
 
 Stages
 ------
@@ -37,10 +43,12 @@ Target         ORFS steps                              Our files and what they d
                                                        extracted parasitics, ``eco_apply.tcl`` makes
                                                        them on a fresh copy of the routed database
 ``final``      final report, GDS merge                 ``final_report.tcl`` (SPEF read once a corner)
-``views``      none of ORFS's                          ``views_abstract.tcl`` (LEF),
-                                                       ``views_timing.tcl`` (one Liberty model a corner,
-                                                       each in its own session),
-                                                       ``views_constraints.tcl`` (SDC of each mode)
+``views``      none of ORFS's                          ``views_abstract.tcl`` (LEF), ``views_scan.tcl``
+                                                       (chain order), ``views_timing.tcl`` (SPEF and
+                                                       Liberty, one corner a session),
+                                                       ``views_constraints.tcl`` (SDC of each mode
+                                                       and corner),
+                                                       then the read-back checks (below)
 =============  ======================================  ================================================
 
 ``make signoff`` makes every stage its inputs require, then runs ``signoff run
@@ -71,6 +79,250 @@ detailed route rerouted every net, and a database written after
 ``extract_parasitics`` had lost the router's patches (23,012 minimum-area
 markers). Hold misses that no swap can mend need a buffer and therefore a new
 route from the global-route stage.
+
+Hand-off views
+--------------
+
+``make views`` remakes the final database where its inputs require and then
+runs ``make views-only``, which has no prerequisites and can be run on a
+finished build. It writes the views from ``6_final.odb`` into ``build/views/``
+(``VIEWS=DIR`` puts them elsewhere), keeps the session logs in
+``build/views/logs/``, and ends with ``make views-check``. The run takes about
+20 minutes on 2 threads.
+
+==================  =======================================  ===========================  ==============
+View                File in ``build/views/``                 Written by                   Committed
+==================  =======================================  ===========================  ==============
+GDS                 ``giraffa_rpu.gds``                      copy of ``6_final.gds``      no
+LEF abstract        ``giraffa_rpu.lef``                      ``views_abstract.tcl``       ``views/``
+Timing models       ``giraffa_rpu_slow.lib``,                ``views_timing.tcl``         ``views/``
+                    ``_typical.lib``, ``_fast.lib``
+Netlist             ``giraffa_rpu.v`` (scan inserted,        copy of ``6_final.v``        no
+                    no physical-only cells)
+Parasitics          ``giraffa_rpu_slow.spef``,               ``views_timing.tcl``         no
+                    ``_typical.spef``, ``_fast.spef``
+Constraints         ``giraffa_rpu_func_slow.sdc``,           ``views_constraints.tcl``    no
+                    ``_func_typical.sdc``,
+                    ``_func_fast.sdc``, and the same
+                    three for ``shift``
+Scan chain order    ``giraffa_rpu_scan_chains.txt``          ``views_scan.tcl``           no
+==================  =======================================  ===========================  ==============
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner is written in its own session, because with several corners
+loaded the fast model takes the slow delays. The SPEF of the corner is
+extracted in the same session. The kit has one set of extraction rules, so
+the three SPEF files hold the same parasitics.
+
+The models are written from ``constraints/func.sdc`` with two changes, both
+found by writing the slow model several ways on the same database:
+
+* The ``set_driving_cell`` lines are left out. With them, every arc carries the
+  driver's delay, which the next level adds again (the ``clk`` insertion delay
+  rose by 19.9 ps and each ``clk`` clock-to-output arc by 20.3 ps).
+* The SDC is read as before the clock tree, so that the port budgets have no
+  reference pin, and the clocks are propagated afterwards. With the reference
+  pins the clock-to-output arcs came out 9 to 13 ps higher on the streams and
+  22 to 28 ps higher on ``ahb_hrdata``. Without them the arcs are the same as
+  with no budget at all, and the setup and hold arcs are the same either way.
+
+The timing derates of the SDC do not enter the model (it came out the same
+without them), so the next level applies its own. After writing, the supply
+ports, which ``write_timing_model`` lists as signal inputs, become ``pg_pin``
+groups with a ``voltage_map``, and the cell area becomes that of the die
+(34,529.304 um2 instead of the 16,355 um2 of its instances).
+
+The models describe the functional mode:
+
+===============================================  ===============================================
+Ports                                            Arcs
+===============================================  ===============================================
+``clk``, ``hclk``                                clock pins with minimum and maximum insertion
+                                                 delay
+143 inputs of ``clk``, 24 of ``hclk``            setup and hold against their clock
+(``scan_in`` included)
+131 outputs of ``clk``, 32 of ``hclk``           clock to output, a table over the load
+``scan_en``                                      none (held at 0 in ``func``)
+``scan_out[11:0]``                               none (held low through the AND2 while
+                                                 ``scan_en`` is 0)
+``ahb_hreadyout``, ``ahb_hresp``                 none (constant outputs)
+``ahb_htrans[0]``, 29 bits of ``ahb_hwdata``     none (unread inputs)
+===============================================  ===============================================
+
+Setup and hold are scalar values at an ideal input slew. Shift timing is not
+modelled. The SRAM macros have a typical Liberty view only, which each corner's
+session reads as the flow does. No path runs from an input port to an SRAM pin
+or from an SRAM pin to an output port (``report_checks`` on the slow session
+found none, while it found paths to and from the SRAM pins elsewhere), so no arc
+of the models rests on the SRAM view.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func.sdc`` and ``shift.sdc`` count each port budget from the mean
+clock arrival at the registers, which they find when the SDC is read and name
+through a reference pin inside the block. ``views_constraints.tcl`` writes one
+SDC per mode and corner in which every reference pin is replaced by a plain
+number from the ideal clock edge. An input delay holds the budget plus the mean
+arrival of its clock at that corner, an output delay the budget minus it. Each
+of the six sessions reads the libraries of its corner as ``views_timing.tcl``
+does, the final database and the SPEF of that corner from the views folder.
+The clocks, drivers, loads, derates, case analysis and exceptions are written
+as ``write_sdc`` gives them. The mean arrivals on this run were:
+
+===========  ==========  ==========  ==========
+Mode, clock  Slow        Typical     Fast
+===========  ==========  ==========  ==========
+func, clk    303.73 ps   232.78 ps   193.75 ps
+func, hclk   78.84 ps    59.05 ps    48.07 ps
+shift, clk   303.58 ps   233.59 ps   195.63 ps
+shift, hclk  78.84 ps    59.05 ps    48.07 ps
+===========  ==========  ==========  ==========
+
+The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.84 ps maximum
+and 78.84 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,298.07 ps
+and 48.07 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its
+reference pins is kept in ``logs/`` for comparison.
+
+Each file must be timed at its own corner. A file with the arrivals of one
+corner, timed at another, moves every port by the difference (110 ps on
+``clk``). The slow functional SDC timed at the fast corner gave -86.0 ps hold
+on the output stream (``make views-check-bad`` below), where the fast one gives
++24.0 ps.
+
+Note that the mean lies midway between the early and late arrival at the
+registers, while sign-off takes the early or late arrival of the reference
+register itself. The view SDCs therefore differ from sign-off by that spread.
+On this run ``scan_in[4]`` had +35.5 ps hold at the slow corner with
+``giraffa_rpu_func_slow.sdc`` and +10.5 ps in the sign-off run on the same
+database (``timing/func/SS/hold.rpt``, reference register arrival 278.8 ps
+early against the 303.73 ps mean).
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+``views_scan.tcl`` takes the order from ``scan_chains.txt`` of the results
+folder, follows every link in the final database through buffers, inverters and
+the ``scan_out`` gate, and stops on any link that is not where the file puts
+it. It writes one line a chain (number, length, ``scan_in`` and ``scan_out``
+ports, clock, polarity at ``scan_out``) and then one line a cell from
+``scan_in`` (instance as in the netlist, cell, polarity at its SI). A polarity
+of ``+`` is the bit shifted into ``scan_in``, ``-`` its inverse. SDFH has QN
+only, so every flop inverts, and on this run no link holds an inverter: chains
+1, 4 and 8 (731 flops) and chain 0 (183) invert end to end, the others (732) do
+not.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make views-check`` reads every view back and prints one line a view. All
+checks run even when one fails, and the target fails on any ``FAIL``, a
+session that does not finish, or a missing or empty file.
+
+=======================  ==========================  ==================================================
+View                     Tool                        Passes when
+=======================  ==========================  ==================================================
+LEF                      OpenROAD, kit tech LEF      it reads without warning, the macro is a BLOCK of
+                                                     the die's size, its signal pins are the
+                                                     database's ports, each with a shape, and it has
+                                                     supply pins and obstructions
+Liberty (each)           OpenROAD                    it reads without warning, its ports are the
+                                                     database's, ``clk`` and ``hclk`` are clocks with
+                                                     setup, hold, clock-to-output and insertion delay
+                                                     arcs, and its arcs are those of the other models
+Liberty corners          OpenROAD                    the ``clk`` insertion delay falls from slow to
+                                                     typical to fast
+SPEF (each)              OpenROAD, final database    it reads without warning and annotates at least
+                                                     99% of the drivers (the rest drive no routed net,
+                                                     such as unread inputs and spare SRAM outputs)
+SDC (each)               OpenROAD, netlist           it reads without warning or error, defines ``clk``
+                                                     and ``hclk`` and has no reference pin left
+SDC slow and fast        Tcl, text of both files     in each mode every port delay differs between the
+                                                     slow and fast SDC, by one amount for all ports of
+                                                     a clock, and the slow arrival is the later one
+SDC port timing (each)   OpenROAD, final database,   the worst setup and hold slack of the paths from
+                         libraries and SPEF of the   the input ports and to the output ports is not
+                         SDC's corner                negative
+Netlist                  yosys, kit SS Liberty and   it holds the module ``giraffa_rpu`` alone, links,
+                         SRAM Liberty as black       and its cells, SRAM macros and scan flops number as
+                         boxes                       in the database
+Scan chains              yosys netlist               there are as many chains as ``scan_in`` bits, each
+                                                     cell is a scan flop of the netlist listed once,
+                                                     and the lengths add up to the scan flop count
+GDS                      KLayout                     its one top cell is ``giraffa_rpu`` and its
+                                                     bounding box is the die
+=======================  ==========================  ==================================================
+
+On the final database of the release build (``make views-only NUM_CORES=2``
+with ``VIEWS`` in a scratch folder, 20 min 4 s)::
+
+    PASS  giraffa_rpu.lef                BLOCK 411.210 x 83.970 um, 377 signal and 2 supply pins, 13 obstructions
+    PASS  giraffa_rpu_slow.lib           377 ports, 167 setup, 167 hold and 163 clock-to-output arcs
+    PASS  Liberty corners                clk insertion delay 315.7 ps slow, 245.9 ps typical, 211.5 ps fast
+    PASS  giraffa_rpu_slow.spef          99.70% of 81294 drivers annotated (at least 99%)
+    PASS  giraffa_rpu_func_slow.sdc      read on the netlist, clocks clk hclk, 748 port delays
+    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 30.77 ps, clk 109.98 ps
+    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 30.77 ps, clk 107.95 ps
+    PASS  giraffa_rpu.v                  top giraffa_rpu, 80332 cells, 6 SRAM macros, 8232 scan flops, 377 port bits
+    PASS  giraffa_rpu_scan_chains.txt    12 chains of 183, 731, 732 cells, 8232 in all
+    PASS  giraffa_rpu.gds                top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 174 cells
+    VIEWS CHECK PASS: .../giraffa_views2
+
+The typical and fast lines match the slow ones, and every SDC passes the same
+way. Each SDC timed at its own corner gave these worst slacks on the port
+paths (with the port):
+
+=============  ============================  ========================  ===========================  ========================
+SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)            Output hold (ps)
+=============  ============================  ========================  ===========================  ========================
+func slow      +78.6 (``m_axis_tready``)     +35.5 (``scan_in[4]``)    +163.2 (``s_axis_tready``)   +62.2 (``m_axis_tdata``)
+func typical   +166.4 (``m_axis_tready``)    +29.3 (``scan_in[6]``)    +267.9 (``s_axis_tready``)   +38.1 (``m_axis_tdata``)
+func fast      +210.1 (``m_axis_tready``)    +18.7 (``scan_in[6]``)    +326.4 (``s_axis_tready``)   +24.0 (``m_axis_tdata``)
+shift slow     +6,478.8 (``m_axis_tready``)  +37.7 (``scan_in[2]``)    +6,509.7 (``scan_out[11]``)  +74.4 (``m_axis_tdata``)
+shift typical  +6,565.6 (``m_axis_tready``)  +30.1 (``scan_in[6]``)    +6,626.2 (``scan_out[11]``)  +46.1 (``m_axis_tdata``)
+shift fast     +6,608.2 (``m_axis_tready``)  +19.0 (``ahb_haddr[4]``)  +6,693.8 (``scan_out[11]``)  +29.1 (``m_axis_tdata``)
+=============  ============================  ========================  ===========================  ========================
+
+``make views-check-bad`` has ``flow/views_bad.py`` plant bad views next to the
+built ones (in ``build/views-bad/``) and requires each to fail: an empty LEF
+and slow SPEF, a typical Liberty and SPEF cut in half, a fast model that is the
+slow one renamed, a slow functional SDC with a delay on a port that does not
+exist, a slow shift SDC that is the fast one copied, a fast functional SDC that
+is the slow one copied, a netlist with one buffer fewer and a second module, a
+chain file short of one cell, and a GDS whose top cell is renamed. The
+untouched slow model, fast SPEF and fast shift SDC must pass, and so must the
+port timing of that SDC. The port timing at the slow and typical corners fails
+on the bad SPEF files. On the same build it gave (4 min 13 s)::
+
+    FAIL  giraffa_rpu.lef                missing or empty
+    FAIL  giraffa_rpu_typical.lib        does not read: [ERROR STA-0164] .../giraffa_rpu_typical.lib line 3570, syntax error
+    FAIL  Liberty corners                clk insertion delay 315.7 ps slow, 315.7 ps fast
+    FAIL  giraffa_rpu_slow.spef          missing or empty
+    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2365167, syntax error
+    FAIL  giraffa_rpu_func_slow.sdc      1 warnings or errors, first: [WARNING STA-0366] port 's_axis_tuser' not found.
+    FAIL  Arrivals func slow and fast    the files constrain different ports
+    FAIL  Arrivals shift slow and fast   748 of 748 port delays are equal
+    FAIL  Port timing func slow          no SPEF giraffa_rpu_slow.spef
+    FAIL  Port timing func typical       giraffa_rpu_typical.spef does not read: STA-1670
+    FAIL  Port timing func fast          outputs hold -86.0 ps at m_axis_tdata[15]
+    PASS  Port timing shift fast         inputs setup +6608.2 ps (m_axis_tready), inputs hold +19.0 ps (ahb_haddr[4]), ...
+    FAIL  giraffa_rpu.v                  modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 80331 cells, the database has 80332
+    FAIL  giraffa_rpu_scan_chains.txt    chain 5 lists 731 cells under a length of 732
+    FAIL  giraffa_rpu.gds                top cells giraffa_rpu_spare, not giraffa_rpu alone
+    VIEWS CHECK FAIL: .../giraffa_views2-bad
+
+Committed views
+~~~~~~~~~~~~~~~
+
+The LEF abstract and the three Liberty models are committed in ``views/`` so
+that the chip can be integrated without building the block. ``make
+views-commit`` copies them from ``build/views/`` once ``views-check`` has
+passed there, and is run after a full ``make signoff``. The sign-off check
+``rebuilt`` (``[[rebuilt]]`` in ``signoff/giraffa_rpu.toml``) then holds the
+committed files equal to the ones just built. The GDS, netlist, SPEF, SDC and
+chain files are rebuilt by every run and are not committed.
 
 Run time and memory
 -------------------

@@ -85,9 +85,9 @@ inverse depth, which is unsigned Q4.12 in 16 bits.
 Formats
 ~~~~~~~
 
-=================  ==========  =====  ================================================
+================== ==========  =====  ================================================
 Value              Format      Bits   Derivation
-=================  ==========  =====  ================================================
+================== ==========  =====  ================================================
 R (rotation)       Q1.14       16     input; entries of a rotation lie in [-1, 1]
 t (translation)    Q9.14       24     input; +-512 m
 x_a, y_a, x_m, y_m Q2.13       16     input; normalized image coordinates, +-4
@@ -104,12 +104,12 @@ r                  Q1.15       17     1/m to about 14 bits, in (1, 2)
 X', Y'             Q2.21       24     X 2^(lz-2), saturated; u = X' r
 u, v               Q2.13       16     same format as the measurements
 res_x, res_y       Q2.13       16     x_m - u, y_m - v
-N                  Q3.20       24     |N| <= 1 + 4 for unit rotation rows
+N                  Q3.20       24     \|N| <= 1 + 4 for unit rotation rows
 N'                 Q3.13       17     r N, below 8 in normal use
 dt                 Q9.14       24     t_a - t_t, saturated
 J (fixed)          Q13.18      32     common format of all 18 Jacobian entries
 Mantissa           Q0.15       16     per entry; one 5-bit exponent per record
-=================  ==========  =====  ================================================
+================== ==========  =====  ================================================
 
 Products
 ~~~~~~~~
@@ -151,7 +151,7 @@ sums are:
 * dt_i = sat24(t_a[i] - t_t[i])
 
 where p(a, b) is the rounded and saturated product of the table. J_t cannot
-overflow, since |rho N'| < 128 is far inside Q13.18, so its negation is exact.
+overflow, since \|rho N'| < 128 is far inside Q13.18, so its negation is exact.
 
 Reciprocal
 ~~~~~~~~~~
@@ -361,13 +361,13 @@ Memories
 
 All memories are single-port macros behind project wrappers.
 
-============  =========================  ===============  ==========  ========================
+============  ========================== ===============  ==========  ========================
 Store         Instances                  Macro            Words x b   Row
-============  =========================  ===============  ==========  ========================
+============  ========================== ===============  ==========  ========================
 Pose          u_pose_bank0, u_pose_bank1 fakeram7_64x256  64 x 256    bank ID[0], row ID[6:1]
 Landmark      u_lm_bank0, u_lm_bank1     fakeram_256x64   256 x 64    bank ID[0], row ID[8:1]
 Observation   u_obs_buf0, u_obs_buf1     fakeram_256x64   256 x 64    buffer by batch, index
-============  =========================  ===============  ==========  ========================
+============  ========================== ===============  ==========  ========================
 
 Pose word:
 
@@ -462,17 +462,27 @@ M8 and M9, whose M9 straps are the supply pins. The sizes are derived in
 Margins
 -------
 
+The figures after routing come from the ``make signoff`` run on a fresh clone of
+c893f6d, which built the frozen RTL (``runs/backend/04_full_run.rst``).
+
 =====================================  ====================================================
 Margin                                 Value and reason
 =====================================  ====================================================
 Latency                                3 cycles (61 of 64), the room for one more stage
-Setup after placement, SS              +24.9 ps with ideal clocks on the committed RTL
-                                       (``runs/flow/05_placement_committed_rtl.rst``); the
-                                       clock tree and routing are still to take their share
-SRAM hold                              about 50 ps at every corner on the macros' pins,
-                                       left to hold repair with a margin
-Static drop                            1.4% estimated on VDD at SS against the 3% limit
-                                       (``runs/flow/03_grid_drop.rst`` and record 04)
-SLVT share                             5.5% against 32%, kept for repair after routing
-Crossing bound                         1.0 ns, with at least 690 ps spare after placement
+Setup after routing, SS                +7.5 ps on extracted parasitics (TT +147.4 ps, FF
+                                       +194.9 ps), from a multiplier's product register
+                                       to a reduction term register
+Hold after routing, FF                 +3.6 ps (SS +10.5 ps, TT +10.2 ps), at an SI pin
+                                       fed from ``scan_in[6]``, after the ECO's swap of
+                                       one leaf clock buffer
+SRAM hold                              +7.4 ps at FF, +32.9 ps at TT and +71.0 ps at SS on
+                                       the macros' input pins, estimates, since the
+                                       macros' timing views are typical only
+Static drop                            1.85% (12.9 mV) on VDD and 0.91% on VSS at the
+                                       typical corner (0.70 V) against the 3% limit
+SLVT share                             5.0% of 80,326 cells against 32%, the room left
+                                       for timing ECOs
+Crossing bound                         1.0 ns, with 784.8 ps spare at SS on the worst
+                                       crossing (``u_ahb_regs.command_q[0]`` to
+                                       ``start_pulse[0]``)
 =====================================  ====================================================
