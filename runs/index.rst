@@ -108,6 +108,24 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 74,754 synthesized, 80,326 placed, 49.5% utilization, 5.0% SLVT
+   * - ``backend/05_clean_checkout.rst``
+     - frozen RTL, clean clone of 5f7684b, build made there by make release
+     - make signoff --record: SIGNOFF PASS
+     - +7.5
+     - 0
+     - +3.6 ps at FF, +10.5 ps at SS
+     - 0
+     - 0 in eleven draws, LVS pass
+     - 74,754 synthesized, die 34,529 um2
+   * - ``release_1.0.rst``
+     - frozen RTL, release commit 5f7684b, clean clone, empty build folder
+     - make release: SIGNOFF PASS under --release, 31 passed
+     - +7.5
+     - 0
+     - +3.6 ps at FF
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 74,754 synthesized, die 34,529 um2
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

@@ -11,6 +11,13 @@ and ``git diff 5793295 -- rtl design.json`` is empty on every later commit
 that this record stands on. From here on, an RTL change needs a reason from
 a report, a review or a failing test, named in its commit message.
 
+No such change has landed. For the review finding on assertions under random
+start values, trial commits that were not kept on main armed the protocol
+assertions of four modules at their first reset; the ``design`` check refused
+the only form that kept the netlist (a tool switch), so the RTL keeps the
+frozen text and the bench holds the assertions off until the first compute
+reset instead (``runs/backend/05_clean_checkout.rst``).
+
 What the frozen RTL has passed when it was frozen
 -------------------------------------------------
 

@@ -48,9 +48,9 @@ Timing and limits
 The second run used the tree with tap buffers but no repeaters on the
 macro feeds, the third the final tree with repeaters.
 
-=================================  =====================  =====================
+================================== =====================  =====================
 Figure                             Taps                   Taps and repeaters
-=================================  =====================  =====================
+================================== =====================  =====================
 Setup WNS at SS, start of repair   -58.0 ps               -46.4 ps
 Setup TNS at SS, start of repair   -6.16 ns               -2.95 ns
 Endpoints under the setup margin   369                    318
@@ -61,7 +61,7 @@ Hold WNS at SS / FF, end           +21.5 / +14.5 ps       +22.7 / +14.7 ps
 Setup WNS at FF, end               +236.7 ps              +239.7 ps
 Slew limit                         one pin over           met, worst +22.5 ps
 Stage time                         22.0 min               17.1 min
-=================================  =====================  =====================
+================================== =====================  =====================
 
 In both runs the hold repair after the setup repair took back 12 to 21 ps
 of setup, on paths that the setup repair had only just brought over its

@@ -96,9 +96,9 @@ last check to finish (879 s).
 
 Figures from ``build/signoff/full/report.json`` of that run:
 
-==============================  ==========================================
+=============================== ==========================================
 Figure                          Value
-==============================  ==========================================
+=============================== ==========================================
 Setup slack, func, SS / TT / FF +7.5 / +147.4 / +194.9 ps
 Hold slack, func, SS / TT / FF  +10.5 / +10.2 / +3.6 ps
 Setup slack, shift, SS          +784.8 ps
@@ -118,7 +118,7 @@ Area                            core 409.05 x 81.81 um, cell area
 Wire                            582,221 um, 871,680 vias
 Mutants                         90% of all, 85% of control
 Coverage                        99.23% of lines, 98.84% of branches
-==============================  ==========================================
+=============================== ==========================================
 
 ``runs/signoff.csv`` holds the run's 18 recorded figures.
 

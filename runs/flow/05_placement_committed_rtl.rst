@@ -16,9 +16,9 @@ Lines from the logs::
     FLOW CHECKS PASSED
     FLOORPLAN CHECK PASSED
 
-=====================================  =============  ============
+=====================================  ============== ============
 Figure (slow corner, ideal clocks)     Record 04      This run
-=====================================  =============  ============
+=====================================  ============== ============
 Synthesized cells                      76,463         74,920
 Flops                                  8,221          8,232
 Core                                   410.40 x 82.08 409.05 x 81.81
@@ -27,7 +27,7 @@ Setup TNS                              0              0
 Placed cells (no taps)                 74,171         72,529
 SLVT share                             5.7%           5.5%
 Utilization, cells and macros          47.2%          47.1%
-=====================================  =============  ============
+=====================================  ============== ============
 
 Stage times: synthesis 3.7 minutes, global placement 8.2 minutes (with three
 other jobs on the machine), detailed placement and repair 1.5 minutes.
