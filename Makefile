@@ -109,9 +109,13 @@ check-flow:
 	  FLOW_ODB=$(STAGE_ODB) FLOW_LEGAL=$(STAGE_LEGAL) FLOW_SDC=$(abspath $(FLOW_SDC)) \
 	  FLOW_REPORT=$(REPORTS)/flow_checks.txt
 
+# The chains are stitched at global placement (scan_chains.txt) and again,
+# by clock leaf, once the tree is built (4_scan_chains.txt).
+chain_file = $(RESULTS)/$(if $(filter 1_% 2_% 3_%,$(notdir $(1))),scan_chains.txt,4_scan_chains.txt)
+
 check-floorplan:
 	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(STAGE_ODB) FLOW_CONFIG=flow/config.mk \
-	  SCAN_CHAIN_FILE=$(RESULTS)/scan_chains.txt \
+	  SCAN_CHAIN_FILE=$(call chain_file,$(STAGE_ODB)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 ci-flow: gplace
@@ -184,7 +188,7 @@ clean-flow:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(FLOW_BUILD)/objects/asap7/giraffa_rpu/$(VARIANT) $(STAMPS)
 
 # CLOCK TREE
-CTS_KEY := $(call key,flow/cts.mk flow/cts_tree.tcl flow/cts_repair.tcl constraints/flow.sdc,$(PLACE_KEY))
+CTS_KEY := $(call key,flow/cts.mk flow/cts_tree.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/netlist_trace.tcl constraints/flow.sdc,$(PLACE_KEY))
 
 .PHONY: check-clocks check-clocks-bad
 
@@ -474,14 +478,14 @@ SCAN_SIM_WORK = $(DFT_BUILD)/scan/$(VARIANT)-$(SCAN_SIM_STAGE)
 
 check-scan-sim:
 	mkdir -p $(DFT_BUILD)/scan
-	scripts/scan_sim/run.sh $(RESULTS)/$(SCAN_SIM_STAGE).odb $(RESULTS)/scan_chains.txt $(SCAN_SIM_WORK) \
+	scripts/scan_sim/run.sh $(RESULTS)/$(SCAN_SIM_STAGE).odb $(call chain_file,$(SCAN_SIM_STAGE)) $(SCAN_SIM_WORK) \
 	  2>&1 | tee $(SCAN_SIM_WORK).log
 
 # One broken link in chain 5 must fail that chain alone.
 check-scan-sim-bad:
 	mkdir -p $(DFT_BUILD)/scan
 	if SCAN_SIM_EDIT=$(CURDIR)/tests/cases/scan_sim_broken_link.tcl scripts/scan_sim/run.sh \
-	  $(RESULTS)/$(SCAN_SIM_STAGE).odb $(RESULTS)/scan_chains.txt $(SCAN_SIM_WORK)-bad \
+	  $(RESULTS)/$(SCAN_SIM_STAGE).odb $(call chain_file,$(SCAN_SIM_STAGE)) $(SCAN_SIM_WORK)-bad \
 	  > $(SCAN_SIM_WORK)-bad.log 2>&1; then \
 	  cat $(SCAN_SIM_WORK)-bad.log; echo "the scan simulation passed a broken chain"; exit 1; \
 	fi
@@ -534,3 +538,56 @@ report-clock-groups-bad:
 	grep -q "^FAIL  func FF: .* annotates [0-9]* of [0-9]* routed nets" $(CLOCK_GROUP_BAD).txt
 	rm -f $(CLOCK_GROUP_BAD).spef
 	@echo "the clock group report rejected both bad SPEFs"
+
+# HOLD BUFFER CENSUS
+# Hold buffers by what they serve, scan links across leaf clock buffers,
+# placed cells and area of one database, and the hold buffers' power from a
+# sign-off run's table. Fails above CENSUS_MAX_HOLD hold buffers.
+CENSUS_ODB ?= $(RESULTS)/6_final.odb
+CENSUS_POWER ?= $(CURDIR)/$(SIGNOFF_OUT)/power/instances.tsv
+CENSUS_MAX_HOLD ?= 2000
+CENSUS_REPORT ?= $(REPORTS)/hold_census.txt
+
+.PHONY: report-hold-census report-hold-census-bad
+
+report-hold-census:
+	@mkdir -p $(dir $(abspath $(CENSUS_REPORT)))
+	CENSUS_ODB=$(abspath $(CENSUS_ODB)) CENSUS_POWER=$(CENSUS_POWER) CENSUS_MAX_HOLD=$(CENSUS_MAX_HOLD) \
+	  CENSUS_REPORT=$(abspath $(CENSUS_REPORT)) openroad -exit -no_splash -no_init -threads 1 scripts/hold_census.tcl
+
+# HOLD SLACK DRIFT
+# The hold slack of every endpoint at the fast corner, on the flow's
+# placement estimate and on the sign-off run's extraction of the same final
+# database; scripts/hold_drift/compare.py sets the two side by side. The
+# hold repair margins in flow/cts.mk are derived from it (doc/flow.rst).
+DRIFT_ODB ?= $(RESULTS)/6_final.odb
+DRIFT_SPEF ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics/FF.spef
+DRIFT_DIR ?= $(REPORTS)/hold_drift
+
+.PHONY: report-hold-drift
+
+report-hold-drift:
+	mkdir -p $(DRIFT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_drift/slacks.tcl RUN_LOG_NAME_STEM=hold_drift_estimate \
+	  DRIFT_ODB=$(abspath $(DRIFT_ODB)) DRIFT_SPEF= DRIFT_SDC=$(CURDIR)/constraints/flow.sdc \
+	  DRIFT_OUT=$(DRIFT_DIR)/estimate.tsv > $(DRIFT_DIR)/estimate.log 2>&1
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_drift/slacks.tcl RUN_LOG_NAME_STEM=hold_drift_extracted \
+	  DRIFT_ODB=$(abspath $(DRIFT_ODB)) DRIFT_SPEF=$(abspath $(DRIFT_SPEF)) DRIFT_SDC=$(CURDIR)/constraints/flow.sdc \
+	  DRIFT_OUT=$(DRIFT_DIR)/extracted.tsv > $(DRIFT_DIR)/extracted.log 2>&1
+	python3 scripts/hold_drift/compare.py $(DRIFT_DIR)/estimate.tsv $(DRIFT_DIR)/extracted.tsv | tee $(DRIFT_DIR)/drift.txt
+
+# The census must fail under a limit of 10 hold buffers and on a database it
+# can't read.
+report-hold-census-bad:
+	@mkdir -p $(dir $(abspath $(CENSUS_REPORT)))
+	if $(MAKE) --no-print-directory report-hold-census CENSUS_MAX_HOLD=10 CENSUS_POWER= \
+	  CENSUS_REPORT=$(basename $(abspath $(CENSUS_REPORT)))_tight.txt > /dev/null 2>&1; then \
+	  echo "the census passed a limit of 10 hold buffers"; exit 1; \
+	fi
+	grep "^FAIL  hold buffers [0-9]* (at most 10)" $(basename $(abspath $(CENSUS_REPORT)))_tight.txt
+	if $(MAKE) --no-print-directory report-hold-census CENSUS_ODB=$(RESULTS)/missing.odb CENSUS_POWER= \
+	  CENSUS_REPORT=$(basename $(abspath $(CENSUS_REPORT)))_missing.txt > /dev/null 2>&1; then \
+	  echo "the census passed a missing database"; exit 1; \
+	fi
+	grep "^FAIL  census did not complete" $(basename $(abspath $(CENSUS_REPORT)))_missing.txt
+	@echo "the census rejected both bad inputs"

@@ -13,8 +13,11 @@ Scan architecture
 
 After the floorplan, ``flow/scan_swap.tcl`` rebuilds every DFFHQN as the SDFH of
 the same drive under the same name, with SE on ``scan_en``. After global placement
-``flow/scan_stitch.tcl`` orders and connects the chains and writes their order to
-``scan_chains.txt`` in the results folder.
+``flow/scan_stitch.tcl`` orders and connects the chains by location and writes
+their order to ``scan_chains.txt`` in the results folder. Once the clock tree is
+built, ``flow/scan_restitch.tcl`` stitches them again by clock leaf (below) and
+writes the order that the layout keeps to ``4_scan_chains.txt``; every later
+check and the chain view read that file.
 
 ======================  ========  ======  =============
 Chain                   Clock     Length  End to end
@@ -24,15 +27,37 @@ Chain                   Clock     Length  End to end
 2, 3, 5 to 7, 9 to 11   ``clk``   732     not inverting
 ======================  ========  ======  =============
 
-The lengths are those of ``scan_chains.txt`` from the ``make signoff`` run on a
-fresh clone of c893f6d (8,232 scan flops in all), and the shift simulation found
-the same chains in that run's final database. Chain 0 holds every ``hclk`` flop.
-The ``clk`` flops are sorted from west to east and cut into eleven equal slices,
-one a chain, so every chain stays well under the limit of about 1,000 flops. Inside a slice the chain runs
-through 5.4 um bands in alternating directions. A flop's clock is found by
+The lengths are those of ``4_scan_chains.txt`` (8,232 scan flops in all); they
+are the same as at placement. Chain 0 holds every ``hclk`` flop, and the ``clk``
+flops are cut into eleven slices of equal length, one a chain, so every chain
+stays well under the limit of about 1,000 flops. A flop's clock is found by
 tracing its clock pin back through buffers and clock gates to the port. The
 first stage of an ``rpu_sync`` is moved away from the end of its chain, so that
 no chain ends on a flop that takes data from the other clock.
+
+Order by clock leaf
+~~~~~~~~~~~~~~~~~~~
+
+At global placement there is no clock tree yet, so the first stitch sorts the
+``clk`` flops from west to east, cuts them into eleven slices and runs through
+each slice in 5.4 um bands. The tree builder then groups the flops into leaf
+clusters of its own (up to 24 flops within 20 um), and in release 1.0, whose
+layout kept the placement order, 4,910 of the 8,220 flop-to-flop links joined
+two flops on different leaf buffers. At the fast corner such leaves differ by
+tens of ps, so every one of those links needed hold delay: 5,789 of the 6,632
+hold buffers of that layout sat on them (``make report-hold-census`` on the
+release 1.0 database, ``runs/release_1.1.rst``).
+
+``flow/scan_restitch.tcl`` runs in the tree stage before any repair. It groups
+the flops of each clock by the buffer that drives their clock pin, visits the
+groups in columns of 20 um (``SCAN_RESTITCH_COLUMN``) from west to east, up one
+column and down the next, and inside a group follows a nearest-neighbour walk
+from the flop nearest the end of the group before. The ``clk`` sequence is cut
+into eleven equal slices as before. Each chain keeps its ``scan_in`` net (the
+port or its buffer) and its ``scan_out`` gate, and the buffers that the
+placement repair had put on old links and that now drive nothing are removed.
+A link then crosses leaves only where the walk passes from one group to the
+next: 372 links, one fewer than the 373 leaf buffers.
 
 In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Every SDFH then takes
 SI, and the five clock gates (sequencer, operands, array, reduction, packer) are
@@ -59,10 +84,11 @@ to its port through an AND2 whose other input is the flops' scan enable
 RTL, and the ports do not toggle in functional use. The floorplan check and the
 shift simulation follow a chain through that gate on its A input.
 
-No chain crosses a clock, so the design has no lockup latch. Every ``clk`` chain
-does mix flops on the ungated tree with flops behind two to five of the clock
-gates, because its slice is cut by location. Shift hold between them rests on
-the balance of the clock tree and is judged by the sign-off timing in ``shift``.
+No chain crosses a clock, so the design has no lockup latch. A ``clk`` chain
+can still pass from a leaf on the ungated tree to one behind a clock gate where
+its walk moves to the next leaf group. Shift hold on those links rests on the
+balance of the clock tree and the hold repair, and is judged by the sign-off
+timing in ``shift``.
 
 Scan shift simulation
 ---------------------

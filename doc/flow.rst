@@ -33,6 +33,8 @@ Target         ORFS steps                              Our files and what they d
 ``place``      repair, detailed placement              ``place_repair.tcl``
 ``cts``        clock tree and repair                   ``cts_tree.tcl`` (M5 wire RC for clock nets,
                                                        SRAM clock pins off the tree),
+                                                       ``scan_restitch.tcl`` (chains again by clock
+                                                       leaf, ``4_scan_chains.txt``),
                                                        ``cts_repair.tcl`` (SDC read again, port
                                                        buffers, SRAM clock feeds with repeaters,
                                                        design, setup and hold repair)
@@ -79,6 +81,53 @@ detailed route rerouted every net, and a database written after
 ``extract_parasitics`` had lost the router's patches (23,012 minimum-area
 markers). Hold misses that no swap can mend need a buffer and therefore a new
 route from the global-route stage.
+
+Hold repair margins
+-------------------
+
+The hold repair runs twice: in the tree stage on the placement estimate of the
+parasitics, and in the global-route stage on the global-route estimate, each
+with ``HOLD_SLACK_MARGIN`` (15 ps, ``flow/cts.mk``) above the 8 ps hold
+uncertainty of the SDC. The margin has to cover how far an endpoint's hold slack
+falls from the repair's estimate to the extraction at sign-off.
+``make report-hold-drift`` measures that fall: ``scripts/hold_drift/slacks.tcl``
+writes the hold slack of every register data pin and SRAM input at the fast
+corner (one corner loaded, ``constraints/flow.sdc`` so that D and SI are both
+timed), once on the placement estimate and once on a sign-off run's extracted
+SPEF, and ``scripts/hold_drift/compare.py`` sets them side by side. On release
+1.0 (17,171 endpoints; figures in ps, extracted minus estimated, over the
+endpoints whose estimated slack was under 40 ps, which are the ones the repair
+works on):
+
+=======================  =====  ===========  ===========  ===========  ======
+Estimate from            Pins   Endpoints    1% lowest    0.1% lowest  Lowest
+=======================  =====  ===========  ===========  ===========  ======
+``4_cts.odb``            SI     8,010        -7.7         -13.0        -20.1
+``4_cts.odb``            D      4,330        -5.9         -13.4        -23.1
+``4_cts.odb``            SRAM   290          -28.5        -29.3        -29.3
+``6_final.odb``          SI     8,011        -8.8         -16.1        -25.9
+``6_final.odb``          D      4,238        -6.5         -10.9        -14.1
+``6_final.odb``          SRAM   259          -20.9        -24.4        -24.4
+=======================  =====  ===========  ===========  ===========  ======
+
+The first three rows are the drift that the tree stage's repair has to cover:
+its own estimate (``4_cts.odb``) against the extraction of the routed layout.
+The last three time the final database itself on the placement estimate, so
+they show the error of the estimate alone, with the placement and netlist
+equal. The median drift is within 0.5 ps of zero in every row. The register
+pins, which take 97% of the endpoints, fall by 13.4 ps at most in 999 cases of
+1,000; 15 ps covers that with 1.6 ps to spare, and the rest is left to the
+second repair. The SRAM write-data and address pins fall by up to 29 ps: their
+nets run from the logic to pins on the macros' west edges, and the placement
+estimate undercounts those long wires. A margin that covered them everywhere
+would be about twice as large and add buffers on thousands of register
+endpoints; instead the global-route repair, whose estimate follows the routed
+layers, takes them up again (in release 1.0 it added 633 hold buffers, in
+release 1.1 201, the first ones on SRAM ``wd_in`` pins). The drift from the
+global-route estimate was not measured: ``read_guides`` outside the flow does
+not allow parasitics to be estimated from the guides (GRT-0008), so that session
+would have timed the placement estimate again. The margin therefore stays at
+15 ps, derived as above rather than changed.
 
 Hand-off views
 --------------
@@ -203,8 +252,8 @@ early against the 303.73 ps mean).
 Scan chain order
 ~~~~~~~~~~~~~~~~
 
-``views_scan.tcl`` takes the order from ``scan_chains.txt`` of the results
-folder, follows every link in the final database through buffers, inverters and
+``views_scan.tcl`` takes the order from ``4_scan_chains.txt`` of the results
+folder (the order after the tree stage, ``doc/dft.rst``), follows every link in the final database through buffers, inverters and
 the ``scan_out`` gate, and stops on any link that is not where the file puts
 it. It writes one line a chain (number, length, ``scan_in`` and ``scan_out``
 ports, clock, polarity at ``scan_out``) and then one line a cell from

@@ -89,6 +89,11 @@ proc remove_feed { tap buffer repeaters } {
   [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
 }
 
+# SCAN CHAINS BY CLOCK LEAF
+# Before the parasitics are estimated again below, since the estimate that
+# the tree step left does not follow the removed buffers (EST-0104).
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS AGAINST THE BUILT TREE
 # Port budgets now count from the mean register arrival, and scan_en stays
 # free so that the shift paths are repaired for hold too.

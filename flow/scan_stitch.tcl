@@ -3,19 +3,7 @@ source [file join [file dirname [info script]] netlist_trace.tcl]
 # FLOPS BY DOMAIN
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set domain_of [dict create]
-set flops {clk {} hclk {}}
-foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set port [clock_port [$inst findITerm CLK]]
-  if { ![dict exists $flops $port] } {
-    utl::error FLW 940 "Scan flop [$inst getName] is clocked from '$port', not clk or hclk."
-  }
-  dict lappend flops $port $inst
-  dict set domain_of [$inst getName] $port
-}
+lassign [scan_flops_by_clock $block] flops domain_of
 
 # A chain must not end on a flop that takes data across the clock boundary,
 # such as a synchronizer's first stage, since its output would then reach a
@@ -74,33 +62,9 @@ for { set chain 0 } { $chain < $clk_chains } { incr chain } {
 }
 
 # Move a synchronizer's first stage away from the end of its chain.
-set index 0
-foreach chain $chains {
-  set position [expr { [llength $chain] - 1 }]
-  while { $position > 0 && [dict exists $first_stages [[lindex $chain $position] getName]] } {
-    incr position -1
-  }
-  if { $position < [llength $chain] - 1 } {
-    set keep [lindex $chain $position]
-    set chain [lreplace $chain $position $position]
-    lappend chain $keep
-    lset chains $index $chain
-  }
-  incr index
-}
+set chains [keep_crossings_off_chain_ends $chains $domain_of]
 
 # CONNECTIONS
-# SDFH has only QN, so every stage inverts the shifted data.
-proc output_net { inst } {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if { $net == "NULL" } {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # The scan input port may drive nothing yet, or only its port buffer.
 proc scan_input_net { name } {
   set block [ord::get_db_block]
@@ -188,7 +152,7 @@ foreach chain $chains {
   puts $chain_file "chain $index $domain scan_in\[$index\] scan_out\[$index\] [llength $chain]"
   foreach inst $chain {
     [$inst findITerm SI] connect $source
-    set source [output_net $inst]
+    set source [scan_output_net $inst]
     puts $chain_file "  [$inst getName]"
   }
   set enable [[[lindex $chain 0] findITerm SE] getNet]

@@ -4,9 +4,9 @@ read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 set design $::env(DESIGN_NAME)
 
-# CHAIN ORDER FROM STITCHING
+# CHAIN ORDER FROM THE RESTITCHING AFTER THE TREE
 set chains {}
-set file [open $::env(SCAN_CHAIN_FILE)]
+set file [open $::env(SCAN_ORDER_FILE)]
 while { [gets $file line] >= 0 } {
   if { [regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> number clock scan_in scan_out length] } {
     dict set chains $number [dict create clock $clock scan_in $scan_in scan_out $scan_out length $length cells {}]
@@ -18,44 +18,13 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 if { [dict size $chains] == 0 } {
-  utl::error FLW 970 "No chain in $::env(SCAN_CHAIN_FILE)."
+  utl::error FLW 970 "No chain in $::env(SCAN_ORDER_FILE)."
 }
 
 # LINK TRACE
-# Walks back from a scan input through buffers, inverters and the scan_out
-# gate to the flop or port that drives it, and counts the inverters.
-proc scan_source { net } {
-  set inversions 0
-  while { $net != "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [list [$bterm getName] $inversions]
-      }
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return [list "" $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [is_flop $inst] } {
-      return [list [$inst getName] $inversions]
-    }
-    if { [string match scan_out_gate_* [$inst getName]] } {
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    set input [single_input $inst]
-    if { ![regexp {^(BUF|HB|INV)} $master] || $input == "NULL" } {
-      return [list "" $inversions]
-    }
-    if { [string match INV* $master] } {
-      incr inversions
-    }
-    set net [$input getNet]
-  }
-  return [list "" $inversions]
-}
+# scan_source (flow/netlist_trace.tcl) walks back from a scan input through
+# buffers, inverters and the scan_out gate to the flop or port that drives
+# it, and counts the inverters.
 
 # The netlist writes each name as an escaped identifier, without the
 # backslashes that the database keeps before brackets.

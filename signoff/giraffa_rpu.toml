@@ -101,7 +101,7 @@ name = "floorplan_bad_database"
 build = "bash tests/faults/bad_floorplan.sh"
 command = "make check-floorplan STAGE_ODB=build/flow/results/asap7/giraffa_rpu/base/6_final.odb"
 says = "FAIL  core aspect ratio"
-needs = ["build/flow/results/asap7/giraffa_rpu/base/2_floorplan.odb", "build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/scan_chains.txt"]
+needs = ["build/flow/results/asap7/giraffa_rpu/base/2_floorplan.odb", "build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/4_scan_chains.txt"]
 release = true
 
 [[fault]]
@@ -124,5 +124,5 @@ name = "scan_broken_link"
 build = "openroad -exit -no_splash -no_init -threads 1 tests/faults/scan_broken_link.tcl"
 command = "make check-scan-sim"
 says = "FAIL  chain  5 "
-needs = ["build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/scan_chains.txt"]
+needs = ["build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/4_scan_chains.txt"]
 release = true

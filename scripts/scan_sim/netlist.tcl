@@ -44,43 +44,9 @@ if { [info exists ::env(SCAN_SIM_EDIT)] && $::env(SCAN_SIM_EDIT) != "" } {
 }
 
 # CHAIN TRACE
-# Walks back from a scan input pin through buffers and inverters to the flop or
-# port that drives it, and counts the inverters on the way.
-proc scan_source { net } {
-  set inversions 0
-  while { $net != "NULL" } {
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "INPUT" } {
-        return [list [$bterm getName] $inversions]
-      }
-    }
-    set driver [net_driver $net]
-    if { $driver == "NULL" } {
-      return [list "no driver on [$net getName]" $inversions]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { [is_flop $inst] } {
-      return [list [$inst getName] $inversions]
-    }
-    # The AND2 ahead of each scan output passes the chain on A while
-    # scan_en is high.
-    if { [string match scan_out_gate_* [$inst getName]] && [string match AND2* $master] } {
-      set net [[$inst findITerm A] getNet]
-      continue
-    }
-    set input [single_input $inst]
-    if { ![regexp {^(BUF|HB|INV)} $master] || $input == "NULL" } {
-      return [list "[$inst getName] ($master)" $inversions]
-    }
-    if { [string match INV* $master] } {
-      incr inversions
-    }
-    set net [$input getNet]
-  }
-  return [list "an unconnected pin" $inversions]
-}
-
+# scan_source (flow/netlist_trace.tcl) walks back from a scan input pin
+# through buffers, inverters and the scan_out gate to the flop or port that
+# drives it, and counts the inverters on the way.
 set expect [open $work/expect.hex w]
 set trace_failures 0
 for { set index 0 } { $index < $chain_count } { incr index } {

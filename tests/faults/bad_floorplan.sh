@@ -8,4 +8,4 @@ make --no-print-directory bad-database
 cp build/flow/bad/bad.odb "$results/2_floorplan.odb"
 cp build/flow/bad/bad.odb "$results/6_final.odb"
 cp tests/cases/bad_floorplan.mk flow/config.mk
-rm -f "$results/scan_chains.txt"
+rm -f "$results/4_scan_chains.txt"

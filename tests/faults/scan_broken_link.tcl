@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # CHAIN ORDER
 set chain_count 0
-set file [open $results/scan_chains.txt]
+set file [open $results/4_scan_chains.txt]
 while { [gets $file line] >= 0 } {
   if { [regexp {^chain } $line] } {
     set chain_flops($chain_count) {}
