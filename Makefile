@@ -264,7 +264,7 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 # extracted parasitics, and flow/eco_apply.tcl makes them on a fresh copy of
 # 5_route_pre_eco.odb, which the route stage leaves, and writes 5_route.odb
 # for the final stage. No wire moves.
-ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
 ECO_KEY := $(call key,flow/eco_load.tcl flow/eco.tcl flow/eco_apply.tcl,eco $(ECO_SETTINGS) $(ROUTE_KEY))
 
 eco-stage: $(STAMPS)/eco-$(ECO_KEY)

@@ -65,7 +65,7 @@ The ECO only exchanges a cell for its twin in the other threshold voltage
 touched. It swaps:
 
 * the driver of each pin over its slew limit, to SLVT;
-* on paths under the setup margin (5 ps), the LVT cell with the largest delay,
+* on paths under the setup margin (10 ps), the LVT cell with the largest delay,
   to SLVT, until each path has the margin or no LVT cell left;
 * on paths under the hold margin (5 ps), each data cell, the capturing register
   and the capturing register's leaf clock buffer in turn, in the other
