@@ -159,20 +159,18 @@ compile or run the design.
 Results
 -------
 
-Both checks ran in the ``make signoff`` run on a fresh clone of c893f6d
-(``runs/backend/04_full_run.rst``).
+Both checks ran in the release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``).
 
-Scan shift simulation on ``6_final.odb`` of variant ``base`` (80,326 cells and
+Scan shift simulation on ``6_final.odb`` of variant ``base`` (75,140 cells and
 6 macros in the netlist), with 2 threads:
 
 ==================  ==============================================================
 Item                Result
 ==================  ==============================================================
-Trace               12 chains, every link as in ``scan_chains.txt``, no inverter
+Trace               12 chains, every link as in ``4_scan_chains.txt``, no inverter
                     on any link
 Shift               12 of 12 chains pass, 764 bits each at a latency of 183, 731
                     or 732 cycles
-Run time            Verilator build 115 s, shift 0.6 s
 ==================  ==============================================================
 
 The log ends with::
@@ -185,11 +183,11 @@ The log ends with::
 
 ``make check-scan-sim-bad`` sources ``tests/cases/scan_sim_broken_link.tcl`` into
 the netlist step. It connects the SI of the 301st flop of chain 5 to the SI net of
-the 300th, so the chain skips one stage. On the same final database,
-``scripts/scan_sim/run.sh`` with the target's settings in a scratch folder gives
-(2 min 33 s)::
+the 300th, so the chain skips one stage. On the final database of the same layout
+(``make signoff SIGNOFF_ARGS=--record`` on e978979, *Scan chains by clock leaf*,
+``runs/backend/06_chains_by_leaf.rst``) it gave (1 min 23 s)::
 
-    TRACE chain 5: SI of u_operands.world_q\[23\]$_DFFE_PP_ comes from u_operands.world_q\[295\]$_DFFE_PP_, not u_operands.world_q\[18\]$_DFFE_PP_
+    TRACE chain 5: SI of u_reduce.term\[0\].value_q\[17\]$_DFFE_PP_ comes from u_reduce.term\[0\].value_q\[5\]$_DFFE_PP_, not u_reduce.term\[0\].value_q\[9\]$_DFFE_PP_
     FAIL  chain  5   732 flops, 17 of 764 bits wrong, trace faults, the pattern leaves at latency 731    , inverted
     SCAN SIM FAIL: 1 of 12 chains
 

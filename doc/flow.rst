@@ -129,6 +129,14 @@ not allow parasitics to be estimated from the guides (GRT-0008), so that session
 would have timed the placement estimate again. The margin therefore stays at
 15 ps, derived as above rather than changed.
 
+On the layout of release 1.1, whose chains are stitched by clock leaf, the
+same report on the final database (12,277 endpoints under 40 ps) gave a 0.1%
+lowest drift of -8.4 ps on SI pins (7,792), -12.7 ps on D pins (4,211) and
+-31.5 ps on the SRAM pins (274). The register pins still lie within the
+margin, while the SRAM pins are again left to the second repair. The lowest
+SI drift there, -22.2 ps, belongs to the worst hold path of that release
+(*Release 1.1*, Worst hold paths).
+
 Hand-off views
 --------------
 
@@ -136,8 +144,11 @@ Hand-off views
 runs ``make views-only``, which has no prerequisites and can be run on a
 finished build. It writes the views from ``6_final.odb`` into ``build/views/``
 (``VIEWS=DIR`` puts them elsewhere), keeps the session logs in
-``build/views/logs/``, and ends with ``make views-check``. The run takes about
-20 minutes on 2 threads.
+``build/views/logs/``, and ends with ``make views-check``. For release 1.0 it
+took about 20 minutes on 2 threads.
+
+The views, logs and figures quoted below come from the release 1.1 run
+(*Release 1.1*, ``runs/release_1.1.rst``), called this run from here on.
 
 ==================  =======================================  ===========================  ==============
 View                File in ``build/views/``                 Written by                   Committed
@@ -166,7 +177,7 @@ extracted in the same session. The kit has one set of extraction rules, so
 the three SPEF files hold the same parasitics.
 
 The models are written from ``constraints/func.sdc`` with two changes, both
-found by writing the slow model several ways on the same database:
+found for release 1.0 by writing the slow model several ways on one database:
 
 * The ``set_driving_cell`` lines are left out. With them, every arc carries the
   driver's delay, which the next level adds again (the ``clk`` insertion delay
@@ -181,7 +192,7 @@ The timing derates of the SDC do not enter the model (it came out the same
 without them), so the next level applies its own. After writing, the supply
 ports, which ``write_timing_model`` lists as signal inputs, become ``pg_pin``
 groups with a ``voltage_map``, and the cell area becomes that of the die
-(34,529.304 um2 instead of the 16,355 um2 of its instances).
+(34,529.304 um2 instead of the 15,978 um2 of its instances).
 
 The models describe the functional mode:
 
@@ -224,44 +235,45 @@ as ``write_sdc`` gives them. The mean arrivals on this run were:
 ===========  ==========  ==========  ==========
 Mode, clock  Slow        Typical     Fast
 ===========  ==========  ==========  ==========
-func, clk    303.73 ps   232.78 ps   193.75 ps
-func, hclk   78.84 ps    59.05 ps    48.07 ps
-shift, clk   303.58 ps   233.59 ps   195.63 ps
-shift, hclk  78.84 ps    59.05 ps    48.07 ps
+func, clk    303.39 ps   232.92 ps   194.18 ps
+func, hclk   78.68 ps    58.91 ps    47.93 ps
+shift, clk   305.37 ps   236.05 ps   198.28 ps
+shift, hclk  78.68 ps    58.91 ps    47.93 ps
 ===========  ==========  ==========  ==========
 
-The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.84 ps maximum
-and 78.84 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,298.07 ps
-and 48.07 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its
+The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.68 ps maximum
+and 78.68 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,297.93 ps
+and 47.93 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its
 reference pins is kept in ``logs/`` for comparison.
 
 Each file must be timed at its own corner. A file with the arrivals of one
-corner, timed at another, moves every port by the difference (110 ps on
-``clk``). The slow functional SDC timed at the fast corner gave -86.0 ps hold
+corner, timed at another, moves every port by the difference (109 ps on
+``clk``). The slow functional SDC timed at the fast corner gave -84.7 ps hold
 on the output stream (``make views-check-bad`` below), where the fast one gives
-+24.0 ps.
++24.5 ps.
 
 Note that the mean lies midway between the early and late arrival at the
 registers, while sign-off takes the early or late arrival of the reference
 register itself. The view SDCs therefore differ from sign-off by that spread.
-On this run ``scan_in[4]`` had +35.5 ps hold at the slow corner with
-``giraffa_rpu_func_slow.sdc`` and +10.5 ps in the sign-off run on the same
-database (``timing/func/SS/hold.rpt``, reference register arrival 278.8 ps
-early against the 303.73 ps mean).
+On this run ``ahb_hwrite`` had +46.2 ps hold at the slow corner with
+``giraffa_rpu_func_slow.sdc`` and +38.2 ps at sign-off on the same database
+(``timing/func/SS/hold.rpt``, reference register arrival 70.7 ps early against
+the 78.68 ps mean).
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
 
 ``views_scan.tcl`` takes the order from ``4_scan_chains.txt`` of the results
-folder (the order after the tree stage, ``doc/dft.rst``), follows every link in the final database through buffers, inverters and
-the ``scan_out`` gate, and stops on any link that is not where the file puts
-it. It writes one line a chain (number, length, ``scan_in`` and ``scan_out``
-ports, clock, polarity at ``scan_out``) and then one line a cell from
-``scan_in`` (instance as in the netlist, cell, polarity at its SI). A polarity
-of ``+`` is the bit shifted into ``scan_in``, ``-`` its inverse. SDFH has QN
-only, so every flop inverts, and on this run no link holds an inverter: chains
-1, 4 and 8 (731 flops) and chain 0 (183) invert end to end, the others (732) do
-not.
+folder, which is the order after the tree stage (*Scan and reset checks*, Order
+by clock leaf). It follows every link in the final database through buffers,
+inverters and the ``scan_out`` gate, and stops on any link that is not where
+the file puts it. It writes one line a chain (number, length, ``scan_in`` and
+``scan_out`` ports, clock, polarity at ``scan_out``) and then one line a cell
+from ``scan_in`` (instance as in the netlist, cell, polarity at its SI). A
+polarity of ``+`` is the bit shifted into ``scan_in``, ``-`` its inverse. SDFH
+has QN only, so every flop inverts, and on this run no link holds an inverter:
+chains 1, 4 and 8 (731 flops) and chain 0 (183) invert end to end, the others
+(732) do not.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -304,35 +316,34 @@ GDS                      KLayout                     its one top cell is ``giraf
                                                      bounding box is the die
 =======================  ==========================  ==================================================
 
-On the final database of the release build (``make views-only NUM_CORES=2``
-with ``VIEWS`` in a scratch folder, 20 min 4 s)::
+On the final database of this run::
 
     PASS  giraffa_rpu.lef                BLOCK 411.210 x 83.970 um, 377 signal and 2 supply pins, 13 obstructions
     PASS  giraffa_rpu_slow.lib           377 ports, 167 setup, 167 hold and 163 clock-to-output arcs
-    PASS  Liberty corners                clk insertion delay 315.7 ps slow, 245.9 ps typical, 211.5 ps fast
-    PASS  giraffa_rpu_slow.spef          99.70% of 81294 drivers annotated (at least 99%)
+    PASS  Liberty corners                clk insertion delay 315.5 ps slow, 246.5 ps typical, 212.1 ps fast
+    PASS  giraffa_rpu_slow.spef          99.68% of 76108 drivers annotated (at least 99%)
     PASS  giraffa_rpu_func_slow.sdc      read on the netlist, clocks clk hclk, 748 port delays
-    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 30.77 ps, clk 109.98 ps
-    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 30.77 ps, clk 107.95 ps
-    PASS  giraffa_rpu.v                  top giraffa_rpu, 80332 cells, 6 SRAM macros, 8232 scan flops, 377 port bits
-    PASS  giraffa_rpu_scan_chains.txt    12 chains of 183, 731, 732 cells, 8232 in all
-    PASS  giraffa_rpu.gds                top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 174 cells
-    VIEWS CHECK PASS: .../giraffa_views2
+    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 30.75 ps, clk 109.21 ps
+    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 30.75 ps, clk 107.09 ps
+    PASS  giraffa_rpu.v                top giraffa_rpu, 75146 cells, 6 SRAM macros, 8232 scan flops, 377 port bits
+    PASS  giraffa_rpu_scan_chains.txt  12 chains of 183, 731, 732 cells, 8232 in all
+    PASS  giraffa_rpu.gds              top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 174 cells
+    VIEWS CHECK PASS: .../views
 
 The typical and fast lines match the slow ones, and every SDC passes the same
 way. Each SDC timed at its own corner gave these worst slacks on the port
 paths (with the port):
 
-=============  ============================  ========================  ===========================  ========================
-SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)            Output hold (ps)
-=============  ============================  ========================  ===========================  ========================
-func slow      +78.6 (``m_axis_tready``)     +35.5 (``scan_in[4]``)    +163.2 (``s_axis_tready``)   +62.2 (``m_axis_tdata``)
-func typical   +166.4 (``m_axis_tready``)    +29.3 (``scan_in[6]``)    +267.9 (``s_axis_tready``)   +38.1 (``m_axis_tdata``)
-func fast      +210.1 (``m_axis_tready``)    +18.7 (``scan_in[6]``)    +326.4 (``s_axis_tready``)   +24.0 (``m_axis_tdata``)
-shift slow     +6,478.8 (``m_axis_tready``)  +37.7 (``scan_in[2]``)    +6,509.7 (``scan_out[11]``)  +74.4 (``m_axis_tdata``)
-shift typical  +6,565.6 (``m_axis_tready``)  +30.1 (``scan_in[6]``)    +6,626.2 (``scan_out[11]``)  +46.1 (``m_axis_tdata``)
-shift fast     +6,608.2 (``m_axis_tready``)  +19.0 (``ahb_haddr[4]``)  +6,693.8 (``scan_out[11]``)  +29.1 (``m_axis_tdata``)
-=============  ============================  ========================  ===========================  ========================
+=============  ============================  ========================  ============================  ===========================
+SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)             Output hold (ps)
+=============  ============================  ========================  ============================  ===========================
+func slow      +86.8 (``m_axis_tready``)     +46.2 (``ahb_hwrite``)    +159.3 (``s_axis_tready``)    +62.9 (``m_axis_tdata[8]``)
+func typical   +176.0 (``m_axis_tready``)    +31.3 (``ahb_hwrite``)    +264.5 (``s_axis_tready``)    +39.0 (``m_axis_tdata[8]``)
+func fast      +220.7 (``m_axis_tready``)    +19.7 (``ahb_haddr[4]``)  +323.2 (``s_axis_tready``)    +24.5 (``m_axis_tdata[6]``)
+shift slow     +6,484.8 (``m_axis_tready``)  +46.2 (``ahb_hwrite``)    +6,514.5 (``ahb_hrdata[5]``)  +72.8 (``m_axis_tdata[8]``)
+shift typical  +6,572.8 (``m_axis_tready``)  +31.3 (``ahb_hwrite``)    +6,634.9 (``ahb_hrdata[1]``)  +44.4 (``m_axis_tdata[8]``)
+shift fast     +6,616.5 (``m_axis_tready``)  +19.7 (``ahb_haddr[4]``)  +6,701.1 (``ahb_hrdata[1]``)  +27.5 (``m_axis_tdata[8]``)
+=============  ============================  ========================  ============================  ===========================
 
 ``make views-check-bad`` has ``flow/views_bad.py`` plant bad views next to the
 built ones (in ``build/views-bad/``) and requires each to fail: an empty LEF
@@ -343,24 +354,24 @@ is the slow one copied, a netlist with one buffer fewer and a second module, a
 chain file short of one cell, and a GDS whose top cell is renamed. The
 untouched slow model, fast SPEF and fast shift SDC must pass, and so must the
 port timing of that SDC. The port timing at the slow and typical corners fails
-on the bad SPEF files. On the same build it gave (4 min 13 s)::
+on the bad SPEF files. In the same run it gave::
 
     FAIL  giraffa_rpu.lef                missing or empty
     FAIL  giraffa_rpu_typical.lib        does not read: [ERROR STA-0164] .../giraffa_rpu_typical.lib line 3570, syntax error
-    FAIL  Liberty corners                clk insertion delay 315.7 ps slow, 315.7 ps fast
+    FAIL  Liberty corners                clk insertion delay 315.5 ps slow, 315.5 ps fast
     FAIL  giraffa_rpu_slow.spef          missing or empty
-    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2365167, syntax error
+    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2308557, syntax error
     FAIL  giraffa_rpu_func_slow.sdc      1 warnings or errors, first: [WARNING STA-0366] port 's_axis_tuser' not found.
     FAIL  Arrivals func slow and fast    the files constrain different ports
     FAIL  Arrivals shift slow and fast   748 of 748 port delays are equal
     FAIL  Port timing func slow          no SPEF giraffa_rpu_slow.spef
     FAIL  Port timing func typical       giraffa_rpu_typical.spef does not read: STA-1670
-    FAIL  Port timing func fast          outputs hold -86.0 ps at m_axis_tdata[15]
-    PASS  Port timing shift fast         inputs setup +6608.2 ps (m_axis_tready), inputs hold +19.0 ps (ahb_haddr[4]), ...
-    FAIL  giraffa_rpu.v                  modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 80331 cells, the database has 80332
-    FAIL  giraffa_rpu_scan_chains.txt    chain 5 lists 731 cells under a length of 732
-    FAIL  giraffa_rpu.gds                top cells giraffa_rpu_spare, not giraffa_rpu alone
-    VIEWS CHECK FAIL: .../giraffa_views2-bad
+    FAIL  Port timing func fast          outputs hold -84.7 ps at m_axis_tdata[6]
+    PASS  Port timing shift fast         inputs setup +6616.5 ps (m_axis_tready), inputs hold +19.7 ps (ahb_haddr[4]), ...
+    FAIL  giraffa_rpu.v                modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 75145 cells, the database has 75146
+    FAIL  giraffa_rpu_scan_chains.txt  chain 5 lists 731 cells under a length of 732
+    FAIL  giraffa_rpu.gds              top cells giraffa_rpu_spare, not giraffa_rpu alone
+    VIEWS CHECK FAIL: .../views-bad
 
 Committed views
 ~~~~~~~~~~~~~~~
@@ -376,10 +387,13 @@ chain files are rebuilt by every run and are not committed.
 Run time and memory
 -------------------
 
-From synthesis to the routed database on 12 threads (``runs/backend/04_full_run.rst``):
-synthesis to placement about 20 minutes, clock tree 12.8 minutes, global route
-15.5 minutes, detailed route 49.0 minutes with a peak of 29.8 GB. The ECO,
-final stage, GDS and views take about 25 minutes, and the sign-off run 15
-minutes on 12 jobs. Detailed routing on 6 threads took 93 minutes and 27.4 GB
-(``runs/backend/03_route_trial.rst``), so two routing runs do not fit side by
-side in 48 GB.
+In the release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``) on 14 threads,
+synthesis to placement took 8 minutes, the clock tree 6 minutes, global route
+6.4 minutes and detailed route 29.6 minutes with a peak of 29.9 GB. The ECO,
+final stage and GDS took 4.7 minutes, the views and their read-back 9.5
+minutes, the sign-off run 11.7 minutes and the project's own checks 10.5
+minutes. Release 1.0, with the chains in placement order, needed 64 minutes of
+detailed routing on 10 threads and 49 on 12 (*Full pass of the committed RTL*,
+``runs/backend/04_full_run.rst``). Detailed routing on 6 threads took 93
+minutes and 27.4 GB (``runs/backend/03_route_trial.rst``), so two routing runs
+do not fit side by side in 48 GB.

@@ -20,19 +20,23 @@ models are also committed in ``views/``, and the sign-off holds them equal to
 the built ones. What each view holds and how it is read back is described in
 *Implementation flow* (``flow.rst``), section Hand-off views.
 
-Unless a line names another source, every figure here comes from the
-clean-checkout sign-off run (``runs/backend/05_clean_checkout.rst``), and "the
-run" below means it. It built the block from a clean clone with an empty build
-folder and ran ``make signoff SIGNOFF_ARGS=--record``, which gave SIGNOFF PASS
-with 28 checks passed. Its views are the ones described here, and each passed
-its read-back check (``VIEWS CHECK PASS``). Its database is that of the earlier
-sign-off run on a fresh clone of c893f6d (*Full pass of the committed RTL*,
-``runs/backend/04_full_run.rst``, section From a fresh clone), since the
-synthesized netlist is byte-equal and the later stages are deterministic, and
-every sign-off figure came out the same. SS is the slow corner (0.63 V, 100 C),
-TT the typical one (0.70 V, 25 C) and FF the fast one (0.77 V, 0 C). Figures
-marked *estimate* rest on the abstract SRAM models (section What rests on the
-SRAM models).
+Unless a line names another source, every figure here comes from the release
+1.1 run (*Release 1.1*, ``runs/release_1.1.rst``). It ran ``make release`` in a
+clean clone whose build folder started empty. That target builds every stage,
+writes the views and reads each one back, and then runs the sign-off under the
+release bars and the project's own checks. It gave SIGNOFF PASS with 31 checks
+passed and every project check passing, and its views are the ones described
+here.
+
+Release 1.1 differs from release 1.0 in layout only, with the same RTL, outline,
+pins, SRAMs and constraints. After the clock tree is built, the scan chains are
+stitched again by clock leaf (*Scan and reset checks*, section Order by clock
+leaf), and the ECO keeps a setup margin of 10 ps (*Implementation flow*,
+section The ECO stage). A few figures were measured on the layout of release
+1.0 only, and each says so where it appears. SS is the slow corner (0.63 V,
+100 C), TT the typical one (0.70 V, 25 C) and FF the fast one (0.77 V, 0 C).
+Figures marked *estimate* rest on the abstract SRAM models (section What rests
+on the SRAM models).
 
 Outline and placement
 ---------------------
@@ -125,10 +129,11 @@ The 115 west pins have a mean pitch of 0.313 um, with steps from 0.268 to
 Routing over the block
 ----------------------
 
-Signals inside the block use M2 to M7. The run has no signal wire on M1, M8 or
-M9. M8 and M9 carry the block's own grid (``flow/pdn.tcl``): horizontal M8
-straps 1.6 um wide every 5.4 um, and vertical M9 straps 1.6 um wide every
-10.8 um, which are the supply pins. VDD and VSS alternate on both layers.
+Signals inside the block use M2 to M7. The release 1.1 run's layout has no
+signal wire on M1, M8 or M9. M8 and M9 carry the block's own grid
+(``flow/pdn.tcl``): horizontal M8 straps 1.6 um wide every 5.4 um, and vertical
+M9 straps 1.6 um wide every 10.8 um, which are the supply pins. VDD and VSS
+alternate on both layers.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``
 (``flow/views_abstract.tcl``), which adds one comment line at the top naming
@@ -141,10 +146,10 @@ the straps.
 
 Each obstruction is the rectangle (0, 0) to (410.13, 83.97) um, so it ends at
 the core's east edge and not at the die edge, because the writer bloats the
-bounding box of the block's shapes. The run's GDS holds nothing east of
-x = 410.13 um but the boundary layer, so a parent wire in that 1.08 um strip
-would short nothing. We still ask the parent to treat the whole outline as
-blocked.
+bounding box of the block's shapes. The GDS of the release 1.1 run holds
+nothing east of x = 410.13 um but the boundary layer, so a parent wire in that
+1.08 um strip would short nothing. We still ask the parent to treat the whole
+outline as blocked.
 
 Halo and keep-outs
 ------------------
@@ -177,44 +182,45 @@ repeaters, as *Implementation flow* (``flow.rst``) describes under Stages. The
 asynchronous, and the parent must not balance one against the other.
 
 Insertion delay to the register clock pins, in ps, from the clock reports of the
-run (``clock_report_slow.txt``, ``_typical.txt`` and ``_fast.txt``) and the
-sign-off's clocks items:
+release 1.1 run (``clock_report_slow.txt``, ``_typical.txt`` and
+``_fast.txt``) and the sign-off's clocks items:
 
 =====  ======  =====  =====  =====  =====  ===========  ==========
 Clock  Corner  Mean   Min    Max    Skew   Port regs    From pin
 =====  ======  =====  =====  =====  =====  ===========  ==========
-clk    SS      303.7  283.0  326.0  43.0   15.4 of 50   284.0
-clk    TT      232.8  213.6  251.3  37.7   14.2 of 50   220.8
-clk    FF      193.8  176.2  213.9  37.7   14.4 of 50   185.9
-hclk   SS      78.8   77.4   80.1   2.8    1.5 of 125   65.8
-hclk   TT      59.0   57.4   60.5   3.1    1.6 of 125   50.4
-hclk   FF      48.1   46.3   49.7   3.4    1.7 of 125   42.1
+clk    SS      303.4  282.7  325.2  42.5   19.3 of 50   284.2
+clk    TT      232.9  214.0  252.3  38.3   19.4 of 50   221.2
+clk    FF      194.2  176.9  214.3  37.3   19.6 of 50   186.5
+hclk   SS      78.7   77.3   80.0   2.7    1.4 of 125   65.6
+hclk   TT      58.9   57.5   60.3   2.9    1.4 of 125   50.3
+hclk   FF      47.9   46.5   49.5   3.0    1.5 of 125   42.0
 =====  ======  =====  =====  =====  =====  ===========  ==========
 
 Each pin's arrival is the mean of its early and late arrival. "Port regs" gives
-the worst distance of a port register (585 on ``clk``, 176 on ``hclk``) from the
+the worst distance of a port register (588 on ``clk``, 176 on ``hclk``) from the
 mean, against the sign-off limit of 5% of the period. The clock pin slew is
-at most 56.5 ps at TT (limit 60 ps). In ``shift`` the port registers of ``clk``
-lie within 18.0 ps of the mean at SS.
+at most 55.8 ps at TT (limit 60 ps). In ``shift`` the port registers of ``clk``
+lie within 19.3 ps of the mean at SS.
 
 The sign-off and the clock reports drive each clock port through a
 ``BUFx4_ASAP7_75t_L``, as *Clocking and constraints* (``constraints.rst``) sets
 under Clocks, and their figures include that cell. The last column is the mean
-from the pin itself with an ideal edge. It was measured in an OpenROAD session
-on the run's ``6_final.odb`` and SPEF, with the functional SDC less its driving
-cells, which are the conditions in which the Liberty models are written. With
-the ``BUFx4`` put back, the same session gave the reports' means again.
+from the pin itself with an ideal edge, in the conditions in which the
+Liberty models are written. We measured it with ``scripts/clock_report.tcl``
+on the final database and SPEF of this layout and the functional SDC less its
+two ``set_driving_cell`` lines, one corner a session. With the ``BUFx4`` in,
+the same script gives the report means of the first columns.
 
 The port budgets count from the mean register arrival (*Clocking and
 constraints*, Port budgets). For the neighbours to get the budget that was
 signed off, the parent's tree must bring the ``clk`` edge to the block's pin
-earlier than to the neighbours' registers by the mean from the pin, 284.0 ps at
-SS, 220.8 ps at TT and 185.9 ps at FF. A real driver at the pin adds its slew to
-this (the ``BUFx4`` added 19.7 ps at SS, its own delay included). Balance on the
-mean, not on the Liberty models' ``min_clock_tree_path`` and
-``max_clock_tree_path`` (246.2 and 315.7 ps on ``clk`` at SS), which are
-extremes without derates. ``hclk`` needs no close balance, since the fabric hub
-has 1.25 ns on its side of every AHB-Lite path.
+earlier than to the neighbours' registers by the mean from the pin, 284.2 ps at
+SS, 221.2 ps at TT and 186.5 ps at FF. A real driver at the pin adds its slew to
+this (the ``BUFx4`` adds 19.2 ps at SS, its own delay included). Balance on
+the mean, not on the Liberty models'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (247.7 and 315.5 ps on
+``clk`` at SS), which are extremes without derates. ``hclk`` needs no close
+balance, since the fabric hub has 1.25 ns on its side of every AHB-Lite path.
 
 Port timing
 -----------
@@ -241,53 +247,57 @@ pins, rise and fall, in ps. Setup and hold are the constraints at the clock
 pin. Clock to output is read at the budget's load plus the pin's own
 capacitance from the model. The last two columns count from the mean register
 arrival L of the models' own conditions (the "From pin" column above).
-"Inside" is the larger of setup + L and clock to output - L, against what the
-budget leaves inside. "Hold margin" is L - hold - 8 ps of hold uncertainty.
-Each stream row covers both directions. The input stream's clock to output is
-``s_axis_tready``, and the output stream's setup and hold are those of
-``m_axis_tready``.
+"Inside" is the larger of setup + L and clock to output - L,
+against what the budget leaves inside. "Hold margin" is L - hold - 8 ps of hold
+uncertainty. Each stream row covers both directions. The input stream's clock
+to output is ``s_axis_tready``, and the output stream's setup and hold are
+those of ``m_axis_tready``.
 
 =====================  ======  =====  =====  ===============  =============  ===========
 Interface              Corner  Setup  Hold   Clock to output  Inside         Hold margin
 =====================  ======  =====  =====  ===============  =============  ===========
-Input stream           SS      22.6   200.9  653.5            369.5 of 570   75.1
-Input stream           TT      -4.7   155.6  493.7            272.9 of 570   57.1
-Input stream           FF      -19.4  136.7  404.4            218.5 of 570   41.1
-Output stream          SS      146.0  230.1  622.1            430.0 of 570   45.9
-Output stream          TT      137.5  179.5  468.4            358.2 of 570   33.2
-Output stream          FF      137.7  152.5  383.0            323.5 of 570   25.4
-AHB-Lite, ``hresetn``  SS      328.1  9.6    446.3            393.9 of 1175  48.2
-AHB-Lite, ``hresetn``  TT      247.7  9.9    324.4            298.1 of 1175  32.5
-AHB-Lite, ``hresetn``  FF      206.3  13.4   256.1            248.4 of 1175  20.7
-``rst_n``              SS      -49.4  130.0                   234.7 of 570   146.0
-``rst_n``              TT      -60.5  121.2                   160.3 of 570   91.6
-``rst_n``              FF      -66.8  116.7                   119.1 of 570   61.1
-``scan_in[11:1]``      SS      -93.2  243.0                   190.8 of 570   33.1
-``scan_in[11:1]``      TT      -66.3  185.6                   154.5 of 570   27.2
-``scan_in[11:1]``      FF      -53.3  158.2                   132.5 of 570   19.6
+Input stream           SS      21.4   208.4  657.5            373.3 of 570   67.8
+Input stream           TT      -6.7   166.4  497.3            276.1 of 570   46.8
+Input stream           FF      -21.7  145.6  408.0            221.5 of 570   32.9
+Output stream          SS      137.5  234.9  622.0            421.7 of 570   41.3
+Output stream          TT      127.3  182.7  469.2            348.5 of 570   30.5
+Output stream          FF      126.4  154.8  384.3            312.9 of 570   23.7
+AHB-Lite, ``hresetn``  SS      324.6  8.5    451.7            390.2 of 1175  49.1
+AHB-Lite, ``hresetn``  TT      243.9  8.9    323.0            294.2 of 1175  33.4
+AHB-Lite, ``hresetn``  FF      202.3  12.5   252.3            244.3 of 1175  21.5
+``rst_n``              SS      -48.6  129.4                   235.6 of 570   146.8
+``rst_n``              TT      -60.3  121.0                   160.9 of 570   92.2
+``rst_n``              FF      -66.7  116.8                   119.8 of 570   61.7
+``scan_in[11:1]``      SS      -73.8  215.1                   210.4 of 570   61.1
+``scan_in[11:1]``      TT      -65.9  157.9                   155.3 of 570   55.3
+``scan_in[11:1]``      FF      -47.2  135.9                   139.3 of 570   42.6
 =====================  ======  =====  =====  ===============  =============  ===========
 
 By these models every interface meets its budget at every corner. Two things
 set them apart from the sign-off, and the parent must allow for both.
 
-* The models carry no derate. At SS the session described under Clocks, with
-  every derate set to 1.0, gave the models' figures to 0.1 ps: setup 22.6 ps at
-  ``s_axis_tdata[1]``, hold 243.0 ps at ``scan_in[6]``, and setup 146.0 ps and
-  hold 230.1 ps at ``m_axis_tready``. With the SDC's 5% derates (10% on the
-  SRAMs) these became 49.2, 260.8, 179.5 and 247.4 ps. The models' clock to
-  output at SS (622.1 ps at ``m_axis_tvalid``, 653.5 ps at ``s_axis_tready``)
-  lies within 3 ps of the session's nominal figures (622.3 and 656.4 ps), and
-  its derated ones were 653.4 and 689.2 ps. A parent that times the block by
-  its models must add the OCV derates to the block's arcs and checks itself.
+* The models carry no derate. On the layout of release 1.0 the session
+  described under Clocks, with every derate set to 1.0, gave that layout's
+  model figures at SS to 0.1 ps: setup 22.6 ps at ``s_axis_tdata[1]``, hold
+  243.0 ps at ``scan_in[6]``, and setup 146.0 ps and hold 230.1 ps at
+  ``m_axis_tready``. With the SDC's 5% derates (10% on the SRAMs) these became
+  49.2, 260.8, 179.5 and 247.4 ps. That layout's models gave a clock to output
+  at SS within 3 ps of the session's nominal figures (622.1 against 622.3 ps at
+  ``m_axis_tvalid``, 653.5 against 656.4 ps at ``s_axis_tready``), and the
+  derated ones were 653.4 and 689.2 ps. The models of release 1.1 were not
+  compared in this way. A parent that times the block by its models must add
+  the OCV derates to the block's arcs and checks itself.
 * The models' setup and hold are those of an ideal input edge, since the
   driving cells are stripped, but the sign-off drives every input through a
-  ``BUFx2`` and its hold at the inputs counts on it. With an ideal driver and
-  the derates, the same session gave hold at FF of -7.4 ps on
+  ``BUFx2`` and its hold at the inputs counts on it. On release 1.0, with an
+  ideal driver and the derates, the same session gave hold at FF of -7.4 ps on
   ``scan_in[11:1]`` and -0.5 ps on ``m_axis_tready``, against +3.6 and +9.0 ps
-  with the driver. Every other input kept at least 12.6 ps. The parent must
-  drive those ports no faster than a ``BUFx2``. A neighbour that drives
-  ``m_axis_tready`` from a strong register straight across the abutted edge
-  needs a hold buffer.
+  with the driver, and every other input kept at least 12.6 ps. In release 1.1
+  the hold at FF with the driver is 6.1 ps on ``s_axis_tdata[42]``, 7.2 ps on
+  ``m_axis_tready`` and 16.3 ps on ``scan_in[11:1]`` (Flat sign-off), and the
+  ideal driver has not been tried. The parent must therefore drive every input
+  no faster than a ``BUFx2``. A neighbour that drives a stream input from a
+  strong register straight across the abutted edge needs a hold buffer.
 
 The models have one clock-to-output value per output, so they do not show
 output hold. They are written from ``func.sdc`` only, so ``shift`` is timed by
@@ -302,67 +312,72 @@ corner, with their clocks, drivers, loads, derates and exceptions. Each port
 delay is a plain number from the ideal clock edge at the port. An input delay
 is the budget plus the mean register arrival of its clock at that corner
 (``BUFx4`` driver included), and an output delay is the budget minus it. In
-``func`` these arrivals are the means under Clocks, 303.73, 232.78 and
-193.75 ps on ``clk`` and 78.84, 59.05 and 48.07 ps on ``hclk`` at SS, TT and
-FF. ``shift`` has the same on ``hclk`` and 303.58, 233.59 and 195.63 ps on
-``clk``. The ``clk`` inputs thus have 703.74 ps maximum and 303.74 ps minimum
-delay in ``giraffa_rpu_func_slow.sdc``, and 593.75 and 193.75 ps in
+``func`` these arrivals are the means under Clocks, 303.39, 232.92 and
+194.18 ps on ``clk`` and 78.68, 58.91 and 47.93 ps on ``hclk`` at SS, TT and
+FF. ``shift`` has the same on ``hclk`` and 305.37, 236.05 and 198.28 ps on
+``clk``. The ``clk`` inputs thus have 703.39 ps maximum and 303.39 ps minimum
+delay in ``giraffa_rpu_func_slow.sdc``, and 594.18 and 194.18 ps in
 ``giraffa_rpu_func_fast.sdc``.
 
 Each file must be timed at its own corner, with that corner's libraries and
 SPEF. At another corner every port moves by the difference in arrival, up to
-110 ps on ``clk``.
+109.2 ps on ``clk``.
 
 The sign-off does not count from the mean but from the arrival of one
 reference register, late for setup and early for hold. Against the sign-off,
 the view SDCs therefore show every input better, and every output worse, by
-the distance of that arrival from the mean. It is 24.9, 19.0 and 15.2 ps on
-``clk`` at SS, TT and FF, and 7.9, 6.0 and 4.6 ps on ``hclk``. Worst port
+the distance of that arrival from the mean. It is 25.0, 18.7 and 15.3 ps on
+``clk`` at SS, TT and FF, and 8.0, 5.9 and 4.5 ps on ``hclk``. Worst port
 slack in ``func``, in ps, as view SDC of the corner / sign-off:
 
 =============  ===================  =============  =============  =============
 Check          Port                 SS             TT             FF
 =============  ===================  =============  =============  =============
-Input setup    ``m_axis_tready``    78.6 / 53.7    166.4 / 147.4  210.1 / 194.9
-Input hold     ``scan_in[11:1]``    35.5 / 10.5    29.3 / 10.2    18.7 / 3.6
-Output setup   ``s_axis_tready``    163.2 / 188.1  267.9 / 286.9  326.4 / 341.5
-Output hold    ``m_axis_tdata``     62.2 / 87.1    38.1 / 57.2    24.0 / 39.1
+Input setup    ``m_axis_tready``    86.8 / 61.8    176.0 / 157.3  220.7 / 205.4
+Input hold     AHB-Lite             46.2 / 38.2    31.3 / 25.4    19.7 / 15.2
+Output setup   ``s_axis_tready``    159.3 / 184.3  264.5 / 283.2  323.2 / 338.4
+Output hold    ``m_axis_tdata``     62.9 / 87.9    39.0 / 57.7    24.5 / 39.7
 =============  ===================  =============  =============  =============
 
-The ``shift`` SDCs differ from the sign-off in the same way.
+The input hold row is that of ``ahb_hwrite`` (``ahb_haddr[4]`` at FF), the
+lowest input hold in every view SDC. In the sign-off the ``clk`` inputs have
+less hold than these, but the view SDCs raise them by more than the ``hclk``
+inputs. The ``shift`` SDCs differ from the sign-off in the same way.
 
 The sign-off's figures are binding, so take the port margins from the table
-under Flat sign-off and not from a view SDC. The input hold margin at FF is
-3.6 ps on ``scan_in[6]``, not 18.7 ps, so the driver rule under Port timing
-still applies. Where a view SDC gives an output less slack than the sign-off,
-the difference is the SDC's pessimism and needs no fix. To get the sign-off's
-own figures, time the block with ``constraints/func.sdc`` or ``shift.sdc``,
-which name the reference registers through their clock pins.
+under Flat sign-off and not from a view SDC. The lowest input hold at FF is
+6.1 ps on ``s_axis_tdata[42]``, not 19.7 ps, so the driver rule under Port
+timing still applies. Where a view SDC gives an output less slack than the
+sign-off, the difference is the SDC's pessimism and needs no fix. To get the
+sign-off's own figures, time the block with ``constraints/func.sdc`` or
+``shift.sdc``, which name the reference registers through their clock pins.
 
 Flat sign-off
 ~~~~~~~~~~~~~
 
 The binding figures are the sign-off's own slacks of the flat layout against the
 budgets, with derates and drivers, read from ``timing/func/{SS,TT,FF}/sta.tsv``
-of the run. Worst slack in ps:
+of the release 1.1 run. Worst slack in ps:
 
 ========================  ========  ========  ========  =======  =======  =======
 Ports                     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ========================  ========  ========  ========  =======  =======  =======
-``s_axis_*`` in           206.5     311.2     369.5     38.0     25.0     16.3
-``s_axis_tready``         188.1     286.9     341.5     174.1    125.3    97.2
-``m_axis_*`` out          223.9     316.9     368.1     87.1     57.2     39.1
-``m_axis_tready``         53.7      147.4     194.9     30.6     16.6     9.0
-``rst_n``                 278.6     367.2     417.2     100.1    57.0     33.2
-AHB-Lite in, ``hresetn``  745.5     850.1     905.1     37.6     24.9     14.5
-AHB-Lite out              778.3     889.3     951.6     125.7    86.8     64.3
-``scan_in[11:1]``         321.7     371.6     402.2     10.5     10.2     3.6
+``s_axis_*`` in           207.2     312.9     370.9     25.1     14.4     6.1
+``s_axis_tready``         184.3     283.2     338.4     177.1    128.1    100.2
+``m_axis_*`` out          224.3     316.1     367.4     87.9     57.7     39.7
+``m_axis_tready``         61.8      157.3     205.4     25.9     14.3     7.2
+``rst_n``                 277.6     366.8     416.4     100.9    58.0     33.6
+AHB-Lite in, ``hresetn``  749.3     854.4     909.5     38.2     25.4     15.2
+AHB-Lite out              772.4     890.8     955.7     125.7    86.7     64.2
+``scan_in[11:1]``         302.7     355.9     385.2     33.0     23.6     16.3
 ========================  ========  ========  ========  =======  =======  =======
 
-``m_axis_tready`` is the tightest input, with 53.7 ps at SS to
+``m_axis_tready`` is the tightest input, with 61.8 ps at SS to
 ``u_packer.m_axis_tdata[126]``, so the Hessian accumulator should drive it
-straight from a register. The worst hold of the block, 3.6 ps at FF, is the path
-from ``scan_in[6]``.
+straight from a register. The worst hold at a port, 6.1 ps at FF, is the path
+from ``s_axis_tdata[42]``. The worst hold of the block, 5.1 ps at FF, lies
+inside it, on the scan link from ``u_landmark_store.out_q[0][23]`` to
+``u_array.multiplier[13].u_mult.save_sum_q[4]``.
 
 Resets
 ------
@@ -393,9 +408,9 @@ Here R is the first ``clk`` edge that samples ``rst_n`` high. At power-up:
    needs at least five ``clk`` edges, one for each of the entry register, the
    two tree stages and the leaf copies, and one for the registers behind them
    (``rtl/rpu_reset_tree.sv``). ``hresetn`` drives the fabric registers
-   directly, so one ``hclk`` edge resets them. The reset simulation held both for 20 ``clk`` cycles
-   (``RESET SIM PASS`` in the run), and the parent should hold them at least
-   that long.
+   directly, so one ``hclk`` edge resets them. The reset simulation held both
+   for 20 ``clk`` cycles (``RESET SIM PASS`` in the release 1.1 run), and the
+   parent should hold them at least that long.
 #. Release them in either order. Software polls STATUS until compute_reset
    reads 0 before its first START, since a START while the compute side is in
    reset is refused.
@@ -430,20 +445,32 @@ Chain                      Clock   Flops  End to end
 =========================  ======  =====  =============
 
 The order of every chain is the view ``giraffa_rpu_scan_chains.txt``, which
-``flow/views_scan.tcl`` writes after following each link through the final
-database. Below a comment header it has one line a chain (number, length,
-``scan_in`` and ``scan_out`` ports, clock, polarity at ``scan_out``), each
-followed by one line a flop in shift order from ``scan_in`` (instance as in the
-netlist, cell, polarity at its SI, where ``+`` is the bit shifted in and ``-``
-its inverse). The 12 chains hold all 8,232 registers. The run's shift
-simulation of the final netlist passed (``SCAN SIM PASS: 12 chains``, 764 bits
-on each chain at a latency of its length).
+``flow/views_scan.tcl`` writes from ``4_scan_chains.txt`` after following each
+link through the final database. Below a comment header it has one line a chain
+(number, length, ``scan_in`` and ``scan_out`` ports, clock, polarity at
+``scan_out``), each followed by one line a flop in shift order from ``scan_in``
+(instance as in the netlist, cell, polarity at its SI, where ``+`` is the bit
+shifted in and ``-`` its inverse). The 12 chains hold all 8,232 registers. The
+shift simulation of the final netlist in the release 1.1 run passed
+(``SCAN SIM PASS: 12 chains``, 764 bits on each chain at a latency of its
+length).
+
+The chains are ordered by clock leaf. Once the clock tree is built,
+``flow/scan_restitch.tcl`` groups the flops of each clock by the leaf buffer
+that drives their clock pins and stitches the chains again, one group after
+the other, so a link crosses from one leaf buffer to another only between
+groups (*Scan and reset checks*, section Order by clock leaf). The lengths,
+ports and polarities are those of release 1.0, but the order, and the flops in
+each ``clk`` chain, are not. Test patterns must therefore be generated from the
+chain file of release 1.1.
 
 In ``shift`` every port has 3.0 ns in and out against its own clock and
-outputs carry 10 fF. The flat sign-off gave at least 6.72 ns of setup slack
-on the scan inputs and 6.52 ns on the scan outputs at SS. Hold is 3.6 ps at FF
-on ``scan_in[6]``, the same path as in ``func``, so the driver rule under Port
-timing holds for the tester's path too.
+outputs carry 10 fF. The flat sign-off gave at least 6.70 ns of setup slack
+on the scan inputs and 6.53 ns on the scan outputs at SS. Hold at the scan
+inputs is 16.3 ps at FF on ``scan_in[3]``, the same path as in ``func``, so the
+driver rule under Port timing holds for the tester's path too. Inside the
+block the lowest ``shift`` hold is 5.1 ps at FF, on the scan link named under
+Flat sign-off.
 
 Power grid and IR drop
 ----------------------
@@ -466,10 +493,10 @@ the chip grid lands on them from above, through V9 from the Pad layer.
 
 The specification allows 3% static drop per rail, and the chip's drop up to the
 block's straps adds to the block's own. Neither ``signoff/giraffa_rpu.toml``
-nor ``signoff/giraffa_rpu.limits.toml`` sets ``power.sources``, so the run fed
-each net over its block pins on their highest layer, that is every one of its 19
-M9 straps as an ideal source along its whole length, at TT and 0.70 V. The
-analysis counted each SRAM with 3 mW added to its model's power
+nor ``signoff/giraffa_rpu.limits.toml`` sets ``power.sources``, so the release
+1.1 run fed each net over its block pins on their highest layer, that is every
+one of its 19 M9 straps as an ideal source along its whole length, at TT and
+0.70 V. The analysis counted each SRAM with 3 mW added to its model's power
 (``power.macro_mw`` in the limits file).
 
 ====  ================  =================================  ==================
@@ -481,7 +508,7 @@ VSS   0.91% (6.35 mV)   ``u_obs_buf1`` at (401.77, 61.63)  2.09% (14.65 mV)
 
 The chip grid may therefore drop at most 8.1 mV on VDD and 14.65 mV on VSS from
 its supply to any point of any of the block's straps, at the block's workload
-current of about 106 mA a rail (74.2 mW at 0.70 V). Because the block's analysis
+current of about 105 mA a rail (73.8 mW at 0.70 V). Because the block's analysis
 took the straps as ideal over their whole length, the drop along the straps
 themselves falls to the chip's share, and the chip grid must land along each
 strap rather than near one end only.
@@ -490,19 +517,19 @@ Power
 -----
 
 On the workload (``test=workload``, mode ``func``, TT, 4,978.5 ns and
-369.5 nJ), with activity from the final netlist simulated without cell delays,
+367.6 nJ), with activity from the final netlist simulated without cell delays,
 so glitches are left out:
 
 ==========================  =====  ===========================================
 Part                        mW     Note
 ==========================  =====  ===========================================
-Total                       74.2   estimate
+Total                       73.8   estimate
 SRAMs                       35.0   estimate: 17.0 from the kit's models at the
                                    workload's activity, 18.0 added at 3 mW
                                    for each of the six
 Clock network               6.0
-Registers                   12.9
-Combinational logic         20.2
+Registers                   13.0
+Combinational logic         19.8
 Leakage, within the above   0.9
 ==========================  =====  ===========================================
 
@@ -519,18 +546,20 @@ constraints*, Derates). These figures rest on them and are estimates:
 * The timing of every path into or out of an SRAM inside the block, including
   the SRAMs' minimum period (0.843 ns of slack at every corner).
 
-No port path passes through an SRAM. In the run's SS timing table every path
-from or to a port starts or ends at a register, so the port figures do not rest
-on the SRAM models. The SRAM clock pins do load the ``clk`` tree with the
-typical model's pin capacitance at every corner, and we have not separated that
-share out of the insertion delays.
+No port path passes through an SRAM. In the SS timing table of the release 1.1
+run every path from or to a port starts or ends at a register, so the port
+figures do not rest on the SRAM models. The SRAM clock pins do load the
+``clk`` tree with the typical model's pin capacitance at every corner, and we
+have not separated that share out of the insertion delays.
 
 Not covered
 -----------
 
-* The Liberty models were compared with the flat layout at SS only, on three
-  inputs (``s_axis_tdata[1]``, ``scan_in[6]``, ``m_axis_tready``) and two outputs
-  (``m_axis_tvalid``, ``s_axis_tready``).
+* The Liberty models were compared with the flat layout on release 1.0 only,
+  at SS, on three inputs (``s_axis_tdata[1]``, ``scan_in[6]``,
+  ``m_axis_tready``) and two outputs (``m_axis_tvalid``, ``s_axis_tready``).
+  On release 1.1 neither that comparison, nor the mean from the pin, nor the
+  input hold with an ideal driver has been measured.
 * No parent flow has read the LEF, no abutment with the neighbours' pins has
   been tried, and there is no chip-level timing or IR run.
 * Output hold and ``shift`` are not in the Liberty models, only in the flat

@@ -126,6 +126,24 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 74,754 synthesized, die 34,529 um2
+   * - ``backend/06_chains_by_leaf.rst``
+     - frozen RTL, chains restitched by clock leaf (6a397cf, ECO margin e978979)
+     - make signoff --record: all but rebuilt passed (views then re-committed)
+     - +10.6
+     - 0
+     - +5.1 ps at FF, +25.1 ps at SS
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,140 placed, 1,427 hold buffers, 10,191.2 um2
+   * - ``release_1.1.rst``
+     - frozen RTL, release commit ae57225, clean clone, empty build folder
+     - make release: SIGNOFF PASS under --release, 31 passed
+     - +10.6
+     - 0
+     - +5.1 ps at FF
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,140 placed, 1,427 hold buffers, 10,191.2 um2
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

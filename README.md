@@ -12,52 +12,67 @@ and our own Tcl for floorplan, pins, power grid, clock tree, scan and ECO.
 
 ![Routed layout](runs/giraffa_rpu_routed.png)
 
-The routed block of release 1.0, 411.21 x 83.97 um: the six SRAM macros along the
+The routed block of release 1.1, 411.21 x 83.97 um: the six SRAM macros along the
 north edge, the datapath between the pose banks, signal wires on M2 (blue) to M7, the
 grid's M6 straps in orange (`make picture-routed`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5f7684b. `make release` on it, in a clean clone whose build folder
-started empty, built every stage and gave **SIGNOFF PASS giraffa_rpu: 31 passed; not
-applicable: frozen, antenna, levels** under `--release`, and every project check passed
-(`runs/release_1.0.rst`, 2 h 48 min on 10 cores). The figures below come from that run
+Release 1.1 is commit ae57225. It has the frozen RTL, outline and limits of release
+1.0, and a layout whose scan chains are stitched again by clock leaf once the clock
+tree is built, which took the hold buffers from 6,632 to 1,427 (*Scan and reset
+checks*, Order by clock leaf). `make release` on it, in a clean clone whose build
+folder started empty, built every stage and gave **SIGNOFF PASS giraffa_rpu: 31
+passed; not applicable: frozen, antenna, levels** under `--release`, and every
+project check passed (`runs/release_1.1.rst`, 1 h 27 min on 14 cores). The figures
+below come from that run
 unless a row names another; figures that rest on the SRAMs' abstract, typical-only
 models are estimates and are marked so.
 
-| Target | Limit | Measured (release run) |
+| Target | Limit | Measured (release 1.1 run) |
 |---|---|---|
-| Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +7.5 ps (TT +147.4, FF +194.9) |
-| Fabric clock `hclk`, func | 400 MHz | setup +1,879.6 ps at SS, hold +14.3 ps at FF (table below) |
-| Crossings (max delay 1.0 ns) | >= 0 | clk to hclk +811.5 ps, hclk to clk +784.8 ps at SS |
-| Hold, func and shift | >= 0 at SS, TT, FF | +3.6 ps at FF (`scan_in[6]`), +10.2 at TT, +10.5 at SS |
-| Shift mode, both clocks | 10 ns | setup +784.8 ps at SS, hold as above |
+| Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +10.6 ps (TT +157.3, FF +205.4) |
+| Fabric clock `hclk`, func | 400 MHz | setup +1,847.3 ps at SS, hold +14.6 ps at FF (table below) |
+| Crossings (max delay 1.0 ns) | >= 0 | clk to hclk +822.5 ps, hclk to clk +796.5 ps at SS |
+| Hold, func and shift | >= 0 at SS, TT, FF | +5.1 ps at FF (a scan link), +14.3 at TT, +25.1 at SS |
+| Shift mode, both clocks | 10 ns | setup +796.5 ps at SS, hold as above |
 | Throughput (`record_cycles` vs `schedule_cycles`) | slot loss < 4% | 6 vs 6, 0% |
 | Schedule length | 4 to 6 cycles | 6 (14 multipliers) |
 | Latency, observation read to last beat | <= 64 cycles | 61 |
-| Clock tree | port registers within the larger of 5% of the period and 30 ps of the mean, pin slew <= 60 ps at TT | port skew 18.0 ps, pin slew 56.5 ps; `clk` latency 303.7 ps and skew 43.0 ps at SS |
-| SLVT share | <= 32% of cells | 5.0% of 80,326 cells without fill |
-| Outline | 5:1, 46% start utilization, die <= 34,600 um2 | 411.21 x 83.97 um die (34,529 um2), core 409.05 x 81.81 um, 45.92% at floorplan, 49.5% final |
-| Cells | plan 50,000, ceiling 100,000 | 74,754 synthesized, 68,383 logic cells, 8,232 registers |
+| Clock tree | port registers within the larger of 5% of the period and 30 ps of the mean, pin slew <= 60 ps at TT | port skew 19.6 ps, pin slew 55.8 ps; `clk` latency 303.4 ps and skew 42.5 ps at SS |
+| SLVT share | <= 32% of cells | 5.5% of 75,140 cells without fill |
+| Outline | 5:1, 46% start utilization, die <= 34,600 um2 | 411.21 x 83.97 um die (34,529 um2), core 409.05 x 81.81 um, 45.92% at floorplan, 48.4% final |
+| Cells | plan 50,000, ceiling 100,000 | 74,754 synthesized, 68,383 logic cells, 8,232 registers; 75,140 placed, 1,427 of them hold buffers |
 | Static IR drop (estimate) | <= 3% per rail | 1.85% (12.9 mV) on VDD |
-| Power on the workload (estimate) | recorded | 74.2 mW (SRAMs 35.0 mW, clock 6.0 mW) |
-| DRC | no class beyond a stock block's | 0 in the run's 76 windows; 0 in ten more draws on the same GDS (`runs/backend/05_clean_checkout.rst`), 217 of 378 windows drawn in all |
+| Power on the workload (estimate) | recorded | 73.8 mW (SRAMs 35.0 mW, clock 6.0 mW, registers 13.0 mW, logic 19.8 mW) |
+| DRC | no class beyond a stock block's | 0 in the run's 76 windows |
 | LVS, routing | clean | LVS pass (metal traced to pins; the kit has no LVS deck), 0 router violations |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 15 of 15 items; 99.23% lines, 98.84% branches; 27/30 and 17/20 |
 | Netlists | gate simulation and proofs pass | gatesim, equiv and rtl pass (scan_en = 0) |
 
 Worst slack of each clock group in ps, from `make report-clock-groups` on the sign-off
-parasitics of the release run (`runs/release_1.0.rst`; the same table in
-`runs/backend/05_clean_checkout.rst`):
+parasitics of the release 1.1 run:
 
 | Group | func setup SS | func hold FF | shift setup SS | shift hold FF |
 |---|---|---|---|---|
-| `clk` to `clk` | +7.5 | +6.7 | +9,007.5 | +6.7 |
-| `hclk` to `hclk` | +1,879.6 | +14.3 | +9,379.6 | +14.3 |
-| `clk` to `hclk`, max delay 1.0 ns | +811.5 | no hold check | +811.5 | no hold check |
-| `hclk` to `clk`, max delay 1.0 ns | +784.8 | no hold check | +784.8 | no hold check |
-| `clk` ports (inputs, outputs) | +53.7, +188.1 | +3.6, +39.1 | +6,453.7, +6,521.9 | +3.6, +46.2 |
-| `hclk` ports (inputs, outputs) | +745.5, +778.3 | +14.5, +64.3 | +6,495.5, +6,528.3 | +14.5, +64.3 |
+| `clk` to `clk` | +10.6 | +5.1 | +9,010.6 | +5.1 |
+| `hclk` to `hclk` | +1,847.3 | +14.6 | +9,347.3 | +14.6 |
+| `clk` to `hclk`, max delay 1.0 ns | +822.5 | no hold check | +822.5 | no hold check |
+| `hclk` to `clk`, max delay 1.0 ns | +796.5 | no hold check | +796.5 | no hold check |
+| `clk` ports (inputs, outputs) | +61.8, +184.3 | +6.1, +39.7 | +6,461.8, +6,527.0 | +6.1, +46.8 |
+| `hclk` ports (inputs, outputs) | +749.3, +772.4 | +15.2, +64.2 | +6,499.3, +6,522.4 | +15.2, +64.2 |
+
+Against release 1.0, from `make report-hold-census` on each final database and the
+two release runs (`runs/release_1.1.rst` has the full table):
+
+| | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Hold buffers (on scan links) | 6,632 (5,857) | 1,427 (509) |
+| Scan links across leaf clock buffers | 4,910 of 8,220 | 372 of 8,220 |
+| Placed cells, standard-cell area | 80,326, 10,569.3 um2 | 75,140, 10,191.2 um2 |
+| Power on the workload (estimate) | 74.2 mW | 73.8 mW |
+| Setup at SS, hold at FF | +7.5 ps, +3.6 ps | +10.6 ps, +5.1 ps |
+| Clock buffers swapped by the ECO | 3 | 0 |
 
 ## Hand-off
 
@@ -89,9 +104,10 @@ Closed:
 * Full RTL at full size with 14 multipliers and a six-cycle schedule, frozen at
   5793295 (`runs/rtl_freeze.rst`), and the self-checking testbench.
 * The full flow to GDS with our own floorplan, pins, grid, scan swap and stitching,
-  designed clock tree, route margins and an ECO stage of threshold-voltage swaps.
+  designed clock tree, scan chains stitched again by clock leaf after the tree,
+  route margins and an ECO stage of threshold-voltage swaps.
 * The outline stands in the locked limits (die at most 34,600 um2); the run's die is
-  34,529 um2.
+  34,529 um2. The locked testbench of release 1.0 (`tb/`) is copied unchanged.
 * The design's assertions are held off until the first compute reset in the bench, so
   a start from random values no longer fires them (`make check-random-start`, in CI),
   and a protocol error after reset still fires (`make check-random-start-bad`). The
@@ -100,24 +116,30 @@ Closed:
   `make signoff`: floorplan, scan and SLVT targets, clock report, four-state reset
   simulation, scan-shift simulation of the final netlist, the views' read-back, and
   the slack of each clock group. In a release run each of the first four also fails
-  on its planted bad input (`[[fault]]` rows).
-* `make release` from a clean clone of 5f7684b with an empty build folder, and `make
-  signoff SIGNOFF_ARGS=--record` on the build it made (`runs/release_1.0.rst`,
-  `runs/backend/05_clean_checkout.rst`); `runs/signoff.csv` came out unchanged.
+  on its planted bad input (`[[fault]]` rows). `make report-hold-census` (fails above
+  2,000 hold buffers, and on its bad inputs in `make report-hold-census-bad`) and `make
+  report-hold-drift` are reports run by hand on a finished build.
+* Release 1.1 targets: hold buffers 1,427 (at most 2,000), placed cells 75,140 (at
+  least 4,000 fewer than 80,326), power 73.8 mW (below 74.2 mW), setup +10.6 ps at SS
+  (no worse than +7.5 ps), and no clock buffer swapped by the ECO. The hold repair
+  margin of 15 ps is derived from the drift between the repair's estimate and the
+  extraction (`doc/flow.rst`, Hold repair margins).
+* `make release` from a clean clone with an empty build folder, for release 1.0 on
+  5f7684b (`runs/release_1.0.rst`) and for release 1.1 on ae57225
+  (`runs/release_1.1.rst`).
 
 Open:
 
-* Margins are thin: setup 7.5 ps at SS and hold 3.6 ps at FF on `scan_in[6]`, the
-  latter after an ECO swap of one leaf clock buffer.
-* DRC windows never drawn: 161 of 378 after eleven draws on the release GDS, most of
-  them at the two ends of the strip, since the draws favour its centre. LVS traces
+* Margins are still thin: setup 10.6 ps at SS and hold 5.1 ps at FF. The worst hold
+  path is a scan link where the chain steps from a leaf of the ungated register tree
+  to a leaf of the array's gated tree that is 48 ps later at FF. The restitching
+  orders leaf groups by place, not by clock arrival (`runs/release_1.1.rst`).
+* DRC windows never drawn: the release 1.1 GDS was sampled in the run's 76 windows
+  only. Release 1.0's GDS had 217 of 378 windows drawn over eleven draws. LVS traces
   metal only, since the kit has no LVS deck.
 * The three store modules repeat their read-register logic (about 30 lines each). It
-  was left at the RTL freeze. The scan-link trace is written twice, in
-  `flow/views_scan.tcl` and `scripts/scan_sim/netlist.tcl`; a shared file would serve
-  both (the file they already share is an input of global placement, so moving it
-  there would rebuild the layout). `scripts/random_start/run.sh` repeats the set-up
-  lines of `scripts/reset_sim/run.sh`.
+  was left at the RTL freeze. `scripts/random_start/run.sh` repeats the set-up lines
+  of `scripts/reset_sim/run.sh`.
 * Six mutants survive in the default draw; each is examined in `doc/verification.rst`
   as changing nothing a port can show.
 * The Liberty models carry no derate and describe the functional mode only; the parent
@@ -127,12 +149,22 @@ Open:
   slack differs from sign-off's by up to about 25 ps; sign-off's figures are the
   binding ones (`doc/integration.rst`, View SDCs).
 
+## Rebuilding release 1.1
+
+    git clone <this repository> giraffa && cd giraffa && git checkout ae57225
+    make release NUM_CORES=14
+
+It rebuilds every stage from synthesis (55 min on 14 cores, 29.9 GB of memory at the
+peak of detailed routing), writes and checks the views, runs `signoff run
+signoff/giraffa_rpu.toml --release` with the project's faults and then the project's
+own checks: 1 h 27 min in all in the release 1.1 run.
+
 ## Rebuilding release 1.0
 
     git clone <this repository> giraffa && cd giraffa && git checkout 5f7684b
     make release NUM_CORES=10
 
-It rebuilds every stage from synthesis (1 h 45 min on 10 cores, 28.4 GB of memory at
+Release 1.0 rebuilds every stage from synthesis (1 h 45 min on 10 cores, 28.4 GB of memory at
 the peak of detailed routing), writes and checks the views, runs `signoff run
 signoff/giraffa_rpu.toml --release` with the project's faults and then the project's
 own checks: 2 h 48 min in all in the release run. The `lock` check compares only where
