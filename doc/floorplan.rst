@@ -197,4 +197,6 @@ port.
 SDFH has only an inverted output, so every stage inverts the shifted data.
 No chain ends on a flop that takes data from the other clock, such as the
 first stage of an ``rpu_sync``. The order of every chain is written to
-``scan_chains.txt`` in the results folder for the scan shift simulation.
+``scan_chains.txt`` in the results folder. Once the clock tree is built the
+chains are stitched again by clock leaf, and the order that the layout keeps
+is ``4_scan_chains.txt`` (*Scan and reset checks*, Order by clock leaf).

@@ -436,7 +436,7 @@ copy and fails on the faulted one with the text under ``says``.
 
 The build folder is over 3 GB, so a copy holds a built file of over 1 MB only when
 the run reads it or a row lists it under ``needs``. The rows list
-``2_floorplan.odb``, ``6_final.odb``, ``6_final.spef`` and ``scan_chains.txt``.
+``2_floorplan.odb``, ``6_final.odb``, ``6_final.spef`` and ``4_scan_chains.txt``.
 
 ``--only`` and ``--release`` cannot be combined, and ``--only faults`` alone leaves
 the release rows out. We tried the rows with ``signoff run --only faults -j 1`` on a
