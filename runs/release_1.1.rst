@@ -169,5 +169,27 @@ What was not run
 
 The census and ``make report-hold-drift`` are not part of ``make release``;
 the census figures above come from ``make report-hold-census`` on this run's
-final database after it ended. The DRC check drew the default 76 windows of
-the new GDS; the ten further draws of release 1.0 were not repeated.
+final database after it ended.
+
+Further DRC draws
+-----------------
+
+The release run's DRC check drew its default 76 windows of the new GDS. After
+it, six seeded draws ran on the same GDS in the release clone
+(``signoff run signoff/giraffa_rpu.toml --only drc --seed N -j 2``, each with
+its own ``--out``, all six at once, 19 to 20 minutes each):
+
+=============  =======  ==========  =============  ===========
+Draw           Verdict  Violations  Stock markers  New windows
+=============  =======  ==========  =============  ===========
+default        PASS     0           38,186         76
+``--seed 2``   PASS     0           39,280         44
+``--seed 3``   PASS     0           38,131         29
+``--seed 4``   PASS     0           39,784         20
+``--seed 5``   PASS     0           38,625         14
+``--seed 6``   PASS     0           38,597         8
+``--seed 7``   PASS     0           38,905         9
+=============  =======  ==========  =============  ===========
+
+``scripts/drc_windows.py`` on the seven outputs gives a union of 200 of the 378
+windows (52.9%); the other 178 were not checked on this GDS.

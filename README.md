@@ -45,7 +45,7 @@ models are estimates and are marked so.
 | Cells | plan 50,000, ceiling 100,000 | 74,754 synthesized, 68,383 logic cells, 8,232 registers; 75,140 placed, 1,427 of them hold buffers |
 | Static IR drop (estimate) | <= 3% per rail | 1.85% (12.9 mV) on VDD |
 | Power on the workload (estimate) | recorded | 73.8 mW (SRAMs 35.0 mW, clock 6.0 mW, registers 13.0 mW, logic 19.8 mW) |
-| DRC | no class beyond a stock block's | 0 in the run's 76 windows |
+| DRC | no class beyond a stock block's | 0 in the run's 76 windows; 0 in six more draws on the same GDS, 200 of 378 windows drawn in all |
 | LVS, routing | clean | LVS pass (metal traced to pins; the kit has no LVS deck), 0 router violations |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 15 of 15 items; 99.23% lines, 98.84% branches; 27/30 and 17/20 |
 | Netlists | gate simulation and proofs pass | gatesim, equiv and rtl pass (scan_en = 0) |
@@ -134,9 +134,10 @@ Open:
   path is a scan link where the chain steps from a leaf of the ungated register tree
   to a leaf of the array's gated tree that is 48 ps later at FF. The restitching
   orders leaf groups by place, not by clock arrival (`runs/release_1.1.rst`).
-* DRC windows never drawn: the release 1.1 GDS was sampled in the run's 76 windows
-  only. Release 1.0's GDS had 217 of 378 windows drawn over eleven draws. LVS traces
-  metal only, since the kit has no LVS deck.
+* DRC windows never drawn: 178 of 378 on the release 1.1 GDS after the run's draw
+  and six seeded ones, all with 0 violations (`runs/release_1.1.rst`); the draws
+  favour the centre of the strip. LVS traces metal only, since the kit has no LVS
+  deck.
 * The three store modules repeat their read-register logic (about 30 lines each). It
   was left at the RTL freeze. `scripts/random_start/run.sh` repeats the set-up lines
   of `scripts/reset_sim/run.sh`.
