@@ -25,9 +25,9 @@ checks*, Order by clock leaf). `make release` on it, in a clean clone whose buil
 folder started empty, built every stage and gave **SIGNOFF PASS giraffa_rpu: 31
 passed; not applicable: frozen, antenna, levels** under `--release`, and every
 project check passed (`runs/release_1.1.rst`, 1 h 27 min on 14 cores). The figures
-below come from that run
-unless a row names another; figures that rest on the SRAMs' abstract, typical-only
-models are estimates and are marked so.
+below come from that run unless a row names another; figures that rest on the SRAMs'
+abstract, typical-only models are estimates and are marked so. The records of the
+release are in commit 831346a and after.
 
 | Target | Limit | Measured (release 1.1 run) |
 |---|---|---|
