@@ -110,7 +110,9 @@ Every crossing is one of three kinds, all inside ``u_ahb_regs``:
   also enters an ``rpu_sync``, so the fabric side can refuse starts while the
   compute side is in reset.
 - A word that its sender holds constant while a synchronized request is in flight.
-  These are the start command, the status word and the counter snapshot.
+  These are the start command, the status word and the counter snapshot, and from
+  release 1.2 the snapshot's clear bit, which the compute side samples on the rising
+  edge of the synchronized snapshot request.
 
 The sign-off configuration lists each of them with its scheme.
 

@@ -143,3 +143,108 @@ last column names the testbench run (``tb/giraffa_rpu_tb.sv``, by its
        61. The change was checked against the cases of R5, R6, R7 and R12 again.
      - ``workload`` (``record_cycles`` 6.000, ``latency_cycles`` 61),
        ``backpressure``, ``order``
+
+Release 1.2: copy-and-clear snapshot
+------------------------------------
+
+The SNAPCLR change (``doc/interface.rst``, Counters and snapshot) was reviewed
+before its RTL patch by a reader who had no part in it and had only the
+requirements, the specification and the changed interface text. The reader
+worked the overlap, reset and same-cycle cases through the text and found the
+faults below. Each was fixed in the interface text before the patch was
+written, and E8 also in the design. The last column names the check of the
+patched testbench (``eco/tb.patch``, run ``snapclr``), the saturation harness
+(``tests/cases/eco_saturation_harness.sv``) or the sign-off check that covers
+it. Cases that held are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - "Under way" covered the whole chain of requests, so a SNAPCLR written after
+       the second copy edge of an overlap could be merged into a request already
+       raised. It then got no copy edge after it, and the next SNAPCLR copy
+       counted the same interval again.
+     - high
+     - At most one request in flight and one queued. A write while one is in
+       flight sets or joins the queued request, which clears if any joined write
+       was SNAPCLR, so every write is followed by its own copy edge.
+     - ``snapclr``: overlaps SSC, CCS, SCS, CSS and a second write swept 2 to 17
+       ``hclk`` cycles after the first
+   * - E2
+     - A compute reset after the copy edge but before the fabric side sees the
+       acknowledge has two outcomes, since the acknowledge and the reset cross
+       through separate synchronizers. The text allowed one.
+     - medium
+     - Both are stated (the copy before the reset, or the counts since the
+       reset), and ``rst_n`` leaves the held copy words alone, so the four
+       registers never mix two copies.
+     - ``snapclr``: SNAPCLR cut by ``rst_n`` 0, 5 and 10 cycles after the write,
+       and queued requests cut 3 and 12 cycles after
+   * - E3
+     - No bound on when the copy is taken or bit 0 rises, so a stuck snapshot
+       could not fail a test, and the loss on a fabric reset had no boundary.
+     - medium
+     - Request raised at the ``hclk`` edge after the data phase, copy edge within
+       5 ``clk`` cycles, bit 0 within 8 ``hclk`` cycles (16 when queued). The
+       counters clear on a fabric reset exactly when the request had been raised.
+     - ``snapclr``: every poll against the bounds, SNAPCLR cut by ``hresetn`` 1
+       to 5 edges after the write
+   * - E4
+     - The integration notes and the reset simulation still gave ID 0x52505531.
+     - medium
+     - Both name 0x52505532 for release 1.2, and the reset simulation takes the
+       ID of the level it runs on.
+     - ``ahb`` and ``reset_fabric`` read ID at every size; four-state reset
+       simulation of the patched RTL
+   * - E5
+     - A fabric reset after bit 0 reads 1 but before software has read all four
+       copy registers loses a SNAPCLR interval, and was not listed.
+     - medium
+     - Listed under Lost counts.
+     - ``snapclr``: copy registers and bit 0 read 0 after every fabric reset
+   * - E6
+     - A saturated counter loses the records after it reaches 2^32 - 1, which the
+       text did not list, and the sum rule claimed every record.
+     - low
+     - Listed under Lost counts, and the sum rule holds only while no counter
+       saturates.
+     - Saturation harness: counters loaded at 2^32 - 3, five events, SNAPCLR with
+       and without an event at the copy edge
+   * - E7
+     - The clear bit, a new crossing, was missing from the specification's and
+       the constraints' lists of crossings.
+     - low
+     - Added to both, and to the sign-off configuration as a held word
+       qualified by the snapshot request.
+     - ``signoff`` crossings check on the ECO level
+   * - E8
+     - After a fabric reset the fabric side could raise a new request while the
+       acknowledge of a request cut by the reset was still on its way, and take
+       that stale acknowledge with an old copy. The clear at the new copy edge
+       was then lost.
+     - low
+     - The fabric side raises no snapshot request at the six ``hclk`` edges that
+       follow the end of ``hresetn``, which covers a cut acknowledge's way back
+       through both synchronizers and the 1.0 ns crossing bound.
+     - ``snapclr``: SNAPCLR in the first cycle after ``hresetn``, with no copy
+       before the seventh edge
+   * - E9
+     - The register table said RECORDS counts since the compute reset, and that
+       bit 0 reads 1 when "the four counters" hold the copy.
+     - low
+     - RECORDS and the others count since the compute reset or the last SNAPCLR
+       copy edge, and bit 0 speaks of the four copy registers.
+     - ``snapclr``: successive copies against the model's counts
+   * - E10
+     - Bits 31:1 of SNAPSHOT, the copy registers after a fabric reset, and reads
+       while bit 0 reads 0 had no stated value.
+     - low
+     - All three are stated.
+     - ``snapclr``: every poll checks bits 31:1, reads after each fabric reset

@@ -425,7 +425,12 @@ are high, so ``ahb_hready`` must be the bus's HREADY. The slave has no wait
 states and answers OKAY, so ``ahb_hreadyout`` is always high and ``ahb_hresp``
 always low. The register map and the access rules are in *Giraffa-RPU
 interface*, section AHB-Lite registers. The ID register at offset 0x000 reads
-0x52505531 and serves as the first read at bring-up.
+0x52505532 ("RPU2") in release 1.2 and 0x52505531 in releases 1.0 and 1.1, and
+serves as the first read at bring-up. Release 1.2 adds SNAPCLR at offset 0x020,
+a snapshot that also clears the four counters at its copy edge, so a driver
+can read counts per interval and never meets a saturated counter in normal
+work. A driver checks the ID before it writes SNAPCLR, since on release 1.1 that
+offset is unmapped and the counters are never cleared.
 
 Scan
 ----

@@ -243,7 +243,10 @@ Anchor pose equal to target pose                One read serves both. The record
 Anchor and target in one pose bank              Counted in CONFLICTS. No slot is lost.
 Counter increment in the cycle of a snapshot    The copy holds the value before that
                                                 cycle, and the event shows in the next
-                                                snapshot.
+                                                snapshot. After SNAPCLR the counter
+                                                restarts at that increment.
+SNAPSHOT or SNAPCLR while a snapshot request   The request in flight completes, then
+is in flight                                    one more follows (see Requests).
 AHB access while the compute domain is in       Taken as usual (see resets).
 reset
 Write followed at once by a read of the same    The read returns the value after the
@@ -354,27 +357,35 @@ transfer. A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hrea
 =======  ===========  ======  ==========================================================
 Offset   Name         Access  Contents
 =======  ===========  ======  ==========================================================
-0x000    ID           RO      0x52505531 ("RPU1")
+0x000    ID           RO      0x52505532 ("RPU2")
 0x004    START        WO      bit 0 starts buffer 0, bit 1 starts buffer 1. Reads 0.
 0x008    STATUS       RO/W1C  status word (below). Writing 1 to bit 8 clears refused.
 0x00C    SNAPSHOT     WO/RO   a write of any value requests a snapshot. Bit 0 reads 1
-                              when the four counters hold a copy taken after the last
-                              request.
-0x010    RECORDS      RO      snapshot: records sent since compute reset
+                              when RECORDS, CONFLICTS, SATURATED and DEPTH hold the
+                              copy taken for the last SNAPSHOT or SNAPCLR write. Bits
+                              31:1 read 0.
+0x010    RECORDS      RO      snapshot: records sent since the compute reset or the
+                              last SNAPCLR copy edge
 0x014    CONFLICTS    RO      snapshot: records whose anchor and target are different
                               poses in one pose bank
 0x018    SATURATED    RO      snapshot: records with the saturation flag
 0x01C    DEPTH        RO      snapshot: records with the depth flag
+0x020    SNAPCLR      WO      a write of any value requests a snapshot that also clears
+                              the counters. Reads 0.
 =======  ===========  ======  ==========================================================
+
+Release 1.1 and earlier read ID as 0x52505531 ("RPU1") and have no SNAPCLR, so a driver
+tells the releases apart by ID before it uses SNAPCLR.
 
 Access rules:
 
 * Reads always return the whole 32-bit word on ``ahb_hrdata``, whatever the size.
 * Byte and halfword writes update only their byte lanes, chosen by ``ahb_haddr[1:0]``
   and ``ahb_hsize``. START acts only when byte lane 0 is written, and the refused bit
-  is cleared only when byte lane 1 is written. A SNAPSHOT write of any size counts.
+  is cleared only when byte lane 1 is written. A SNAPSHOT or SNAPCLR write of any size
+  and to any byte of its word counts.
 * A size above word is taken as a word.
-* Addresses 0x020 to 0xFFF read 0 and ignore writes. Writes to RO registers are ignored.
+* Addresses 0x024 to 0xFFF read 0 and ignore writes. Writes to RO registers are ignored.
 * A write is applied at the end of its data phase, so a read whose data phase follows
   it returns the new value. A read of STATUS right after a START write shows busy.
 
@@ -408,19 +419,92 @@ refreshed.
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
 
-RECORDS, CONFLICTS, SATURATED and DEPTH count in the ``clk`` domain when a record's last
-beat leaves, saturate at 2^32 - 1 and are cleared only by ``rst_n``. The CPU reads them
-through a snapshot:
+RECORDS, CONFLICTS, SATURATED and DEPTH count records in the ``clk`` domain. A record
+whose beat 2 has its handshake in cycle H is counted at the edge that ends cycle H + 1.
+Each counter saturates at 2^32 - 1. ``rst_n`` clears the counters, and so does SNAPCLR,
+at the edge at which it copies them. The CPU reads the counters through a snapshot:
 
-#. Write any value to SNAPSHOT. Bit 0 of SNAPSHOT reads 0 from the data phase after
-   the write.
-#. Poll SNAPSHOT until bit 0 reads 1. The four counters are then copied at one ``clk``
-   edge after the request and held.
+#. Write any value to SNAPSHOT for a copy, or to SNAPCLR for a copy that also clears
+   the counters. Bit 0 of SNAPSHOT reads 0 from the data phase after the write.
+#. Poll SNAPSHOT until bit 0 reads 1. The four counters were copied at one ``clk`` edge,
+   the copy edge, after the write.
 #. Read RECORDS, CONFLICTS, SATURATED and DEPTH.
 
-A SNAPSHOT write while a snapshot is under way restarts it, so the copy is always
-taken after the last request. A snapshot requested while the compute domain is in reset
-completes after the reset with the cleared counters.
+At the copy edge C each copy holds the counter's value from before C, so a record
+counted at C is not in the copy. After a SNAPSHOT the counters run on. After a SNAPCLR
+each counter holds 1 after C if it counts a record at C, and 0 otherwise. A saturated
+counter is copied as 2^32 - 1 and restarts in the same way. A counter never clears at
+an edge at which no copy is taken, and no record is counted twice. As long as no
+counter saturates, every record is counted once, either in one copy or in the counters
+that run on. Software that reads each SNAPCLR copy before it writes SNAPSHOT or SNAPCLR
+again then gets the counts of every interval, and their sum is the number of records
+since the compute reset.
+
+Requests
+~~~~~~~~
+
+The fabric side has at most one snapshot request in flight and at most one queued. A
+request is in flight from the ``hclk`` edge at which it is raised until its acknowledge
+is seen low again. A SNAPSHOT or SNAPCLR write while no request is in flight or queued
+raises a request at the ``hclk`` edge after the one that ends its data phase. A write while a
+request is in flight sets the queued request, or joins it if it is set, and the queued
+request clears if any write that joined it was SNAPCLR. The queued request is raised
+when the one in flight ends. Every write is therefore followed by a copy edge that
+comes after it. The request in flight is never cut by a write, and completes at its
+own copy edge with its own clear.
+
+The copy edge falls within 5 ``clk`` cycles after the request is raised. With no
+request in flight, bit 0 reads 1 within 8 ``hclk`` cycles after the end of the write's
+data phase, and within 16 for a write that was queued. Bit 0 reads 1 only after the
+copy of the last request, and the registers then hold that copy. While bit 0 reads 0,
+each of the four registers returns the previous copy or the copy of a request that has
+completed, and the four need not come from one copy.
+
+===========================================  ==========================================
+Writes, in order                             Copy that software reads
+===========================================  ==========================================
+SNAPSHOT, then SNAPCLR while it is in        All counts up to the second copy edge,
+flight                                       where the counters are cleared. Nothing
+                                             is lost.
+SNAPCLR, then SNAPSHOT while it is in        The counts between the two copy edges.
+flight                                       The counts up to the first edge, which
+                                             were cleared there, are lost.
+SNAPCLR, then SNAPCLR while it is in flight  The counts between the two copy edges.
+                                             The counts up to the first edge are lost,
+                                             and the counters are cleared again.
+===========================================  ==========================================
+
+Lost counts
+~~~~~~~~~~~
+
+Software loses counts only in these cases:
+
+* A SNAPSHOT or SNAPCLR written while a SNAPCLR is in flight, as in the table.
+* A counter that has reached 2^32 - 1 counts no further records until the next SNAPCLR
+  copy edge or compute reset, so a copy of 2^32 - 1 can be short.
+* A compute reset, which clears the counters whatever the snapshot state.
+* A fabric reset after a SNAPCLR request has been raised and before software has read
+  all four registers of its copy. The counters are cleared exactly when the request was
+  raised at an ``hclk`` edge before the one at which ``hresetn`` is sampled low. A
+  request that was only queued is never raised, and then the counters are not cleared.
+
+Resets and snapshots
+~~~~~~~~~~~~~~~~~~~~
+
+A snapshot whose acknowledge reaches the fabric side before STATUS.compute_reset reads 1
+completes with the copy taken before the reset. A snapshot that is in flight when
+compute_reset reads 1, or that is written while it reads 1, is requested again after
+compute_reset reads 0. It completes with the counts since the reset, and a SNAPCLR
+clears them at that copy edge. ``rst_n`` does not change the held copy words, so the four
+registers always hold one whole copy once bit 0 reads 1.
+
+A SNAPSHOT or SNAPCLR written while ``hresetn`` is low is ignored, like every other
+transfer. After a fabric reset, bit 0 and the four registers read 0 until the next
+snapshot completes. The fabric side raises no snapshot request at the six ``hclk`` edges
+that follow the first edge at which ``hresetn`` is sampled high, so that the acknowledge
+of a request cut by the reset has reached it and fallen first. The bounds above then
+count from the seventh of those edges. A write in the first cycle after either reset
+ends is taken as usual, and its copy edge comes after it.
 
 CONFLICTS counts records whose anchor and target pose IDs differ and have the same
 bit 0, so both pose reads of the record go to one bank. These pairs are read at fixed
@@ -446,8 +530,14 @@ testbench can check the following.
   out. Pending bits on the fabric side cover the time before the acknowledge.
 * Status. The compute side sends bits 3 to 6 and 16 to 31, with its busy level, as one
   word held under a four-phase handshake, and refreshes it without pause.
-* Snapshot. The fabric side requests, the compute side copies the counters at one edge
-  and acknowledges, and the fabric side copies the held words.
+* Snapshot. The fabric side raises a request with a clear bit, the compute side copies
+  the counters at the edge at which it sees the request rise, clears them there if the
+  clear bit is set, and acknowledges, and the fabric side copies the held words. The
+  clear bit is set when the request rises and changes only when the next request
+  rises, after the acknowledge of this one has fallen, so it is stable whenever the
+  compute side samples it. A fabric reset does not clear it. After a fabric reset the
+  fabric side waits six ``hclk`` cycles before it raises a snapshot request, so that the
+  acknowledge of a request that the reset cut has arrived and fallen.
 
 Resets
 ------

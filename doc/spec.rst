@@ -416,7 +416,8 @@ the ``clk`` side acts only on a rising synchronized request, with its copy of th
 previous request reset to 1. Busy crosses as its own level, set one ``clk`` cycle
 before the acknowledge. The other status bits cross as a held word that a
 four-phase handshake refreshes all the time, and the counters through a snapshot
-request and acknowledge.
+request and acknowledge. From release 1.2 the request carries a clear bit that
+is held with it from the edge at which it is raised until the next request.
 
 Both resets are synchronous and active low, and each may be asserted alone.
 
