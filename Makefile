@@ -113,8 +113,10 @@ check-flow:
 # by clock leaf, once the tree is built (4_scan_chains.txt).
 chain_file = $(RESULTS)/$(if $(filter 1_% 2_% 3_%,$(notdir $(1))),scan_chains.txt,4_scan_chains.txt)
 
+FLOORPLAN_REF ?= $(RESULTS)/2_floorplan.odb
+
 check-floorplan:
-	FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb PLACED_ODB=$(STAGE_ODB) FLOW_CONFIG=flow/config.mk \
+	FLOORPLAN_ODB=$(FLOORPLAN_REF) PLACED_ODB=$(STAGE_ODB) FLOW_CONFIG=flow/config.mk \
 	  SCAN_CHAIN_FILE=$(call chain_file,$(STAGE_ODB)) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
@@ -154,7 +156,7 @@ check-flow-bad: bad-database
 	@echo "check_flow rejected the bad database"
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := signoff-design check-reset-sim check-reset-sim-bad check-random-start check-random-start-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
+CI_STEPS := signoff-design signoff-design-eco1 check-saturation check-saturation-bad check-reset-sim-eco1 check-reset-sim check-reset-sim-bad check-random-start check-random-start-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -163,6 +165,9 @@ ci: $(CI_STEPS)
 
 signoff-design:
 	signoff run signoff/giraffa_rpu.toml --only lock,design,bench,mutants,coverage
+
+signoff-design-eco1: eco-sources
+	signoff run signoff/giraffa_rpu_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_design
 
 signoff-early:
 	signoff run signoff/giraffa_rpu.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -376,27 +381,40 @@ views-check-bad:
 	@echo "views-check rejected every bad view"
 
 # COMMITTED VIEWS
-# The LEF abstract and the Liberty models are committed under views/ and
-# held equal to the built ones at sign-off. Copy them after a full run.
+# The LEF abstract and the Liberty models are committed and held equal to the
+# built ones at sign-off. Copy them after a full run. Release 1.1's stand in
+# views/release_1.1, and release 1.2's, from the ECO level, in views/.
+VIEWS_COMMITTED ?= views/release_1.1
+
 views-commit:
 	grep -q "^VIEWS CHECK PASS" $(VIEWS)/logs/views_check.txt
-	mkdir -p views
-	cp $(VIEWS)/giraffa_rpu.lef views/giraffa_rpu.lef
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS)/giraffa_rpu.lef $(VIEWS_COMMITTED)/giraffa_rpu.lef
 	for corner in slow typical fast; do \
-	  cp $(VIEWS)/giraffa_rpu_$$corner.lib views/giraffa_rpu_$$corner.lib || exit 1; \
+	  cp $(VIEWS)/giraffa_rpu_$$corner.lib $(VIEWS_COMMITTED)/giraffa_rpu_$$corner.lib || exit 1; \
 	done
 
 # SIGN-OFF
-# Every stage is rebuilt as its inputs require, then the sign-off command
-# and the project's own checks run, with the bad views and the slack of each
-# clock group on the run's parasitics. All of them run even when one fails.
+# Every stage of both levels is rebuilt as its inputs require: release 1.1's
+# flow (giraffa_rpu) and the functional ECO on its final database
+# (giraffa_rpu_eco1, eco/eco.mk). Then the sign-off command and the project's
+# own checks run on each level, with the bad views and the slack of each clock
+# group on the run's parasitics. All of them run even when one fails.
 SIGNOFF_OUT := build/signoff/full
+SIGNOFF_OUT_ECO := build/signoff/eco1
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco1
 
-signoff: views
+signoff: views views-eco1
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
+	exit $$status
+
+signoff-base:
 	@status=0; \
 	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
@@ -404,7 +422,22 @@ signoff: views
 	for target in check-reset-sim check-scan-sim views-check-bad report-clock-groups; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED: giraffa_rpu"; fi; \
+	exit $$status
+
+signoff-eco1:
+	@status=0; \
+	signoff run signoff/giraffa_rpu_eco1.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_ECO) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-eco1 || status=1; \
+	$(MAKE) --no-print-directory check-clocks VARIANT=$(ECO_VARIANT) || status=1; \
+	for target in check-reset-sim-eco1 check-saturation check-saturation-bad check-clear-assert-bad; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory check-scan-sim VARIANT=$(ECO_VARIANT) || { echo "FAIL  make check-scan-sim"; status=1; }; \
+	$(MAKE) --no-print-directory views-check-bad VIEWS=$(ECO_VIEWS) || { echo "FAIL  make views-check-bad"; status=1; }; \
+	$(MAKE) --no-print-directory report-clock-groups VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT_ECO) \
+	  || { echo "FAIL  make report-clock-groups"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED: giraffa_rpu_eco1"; fi; \
 	exit $$status
 
 # RELEASE
@@ -414,7 +447,8 @@ signoff: views
 .PHONY: release
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_OUT=build/signoff/release SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_OUT=build/signoff/release SIGNOFF_OUT_ECO=build/signoff/eco1_release \
+	  SIGNOFF_ARGS=--release
 
 # FOUR-STATE RESET SIMULATION
 DFT_BUILD := $(CURDIR)/build/dft
@@ -591,3 +625,5 @@ report-hold-census-bad:
 	fi
 	grep "^FAIL  census did not complete" $(basename $(abspath $(CENSUS_REPORT)))_missing.txt
 	@echo "the census rejected both bad inputs"
+
+include eco/eco.mk

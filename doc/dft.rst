@@ -35,6 +35,15 @@ tracing its clock pin back through buffers and clock gates to the port. The
 first stage of an ``rpu_sync`` is moved away from the end of its chain, so that
 no chain ends on a flop that takes data from the other clock.
 
+Release 1.2 (level ``giraffa_rpu_eco1``, ``doc/flow.rst``, Functional ECO of
+release 1.2) adds six ``hclk`` flops of the snapshot clear to chain 0, which then
+has 189 flops and still inverts. Each new flop follows a register of
+``u_ahb_regs`` on the same leaf buffer: ``clear_write_q`` and ``settle_q[0]`` to
+``settle_q[2]`` follow ``snap_want_q``, ``snap_clear_q`` and ``want_clear_q``
+follow ``snap_req_q``. The ``clk`` chains are unchanged, so they stay within one
+flop of each other. ``4_scan_chains.txt`` of the variant gives the order, and the
+scan view, the floorplan check and the scan-shift simulation of that level read it.
+
 Order by clock leaf
 ~~~~~~~~~~~~~~~~~~~
 
@@ -152,7 +161,8 @@ From the first release to the end, ``s_axis_tready``, ``m_axis_tvalid``,
 ``m_axis_tlast`` and ``scan_out`` are sampled at every falling edge of ``clk``,
 and ``ahb_hreadyout`` and ``ahb_hresp`` at every falling edge of ``hclk``.
 ``ahb_hrdata`` is sampled in the data phase of every read. Any unknown bit fails
-the run, as does an ID other than 0x52505531 or an assertion of the RTL. The run
+the run, as does an ID other than the level's (0x52505531 for release 1.1, or
+0x52505532 for release 1.2, given by ``+id=``) or an assertion of the RTL. The run
 ends in ``RESET SIM PASS``, and exits non-zero on a failure or when Icarus cannot
 compile or run the design.
 

@@ -82,6 +82,64 @@ detailed route rerouted every net, and a database written after
 markers). Hold misses that no swap can mend need a buffer and therefore a new
 route from the global-route stage.
 
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds SNAPCLR (*Giraffa-RPU interface*, section Counters and
+snapshot) to the frozen design as a change of the release 1.1 database. ``rtl/``,
+``tb/`` and the flow above stay as release 1.1 has them, so make still builds that
+database, and ``eco/eco.mk`` adds the ECO level ``giraffa_rpu_eco1`` on top of it
+(``FLOW_VARIANT`` eco1):
+
+==================  ==========================================================
+Target              What it does
+==================  ==========================================================
+``eco-sources``     copies ``rtl/`` and the bench to ``build/eco1/src`` and
+                    applies ``eco/rtl.patch`` and ``eco/tb.patch``
+``eco-synth``       synthesizes the patched RTL with the frozen settings
+                    (``flow/config.mk``, the same cells left out)
+``eco-cones``       ``eco/compare.ys`` compares the frozen and the patched
+                    ``rpu_ahb_regs`` register by register, with only ports and
+                    register outputs named, and keeps what it cannot prove
+                    equal. ``eco/cones.py`` walks the fan-in cones of those
+                    registers, of the new registers and of the changed outputs
+                    in the patched netlist, back to registers, macros and ports,
+                    and writes the edit list ``build/eco1/edits.tcl``
+``eco1``            ``eco/eco.tcl`` and ``eco/route.tcl`` on a copy of the final
+                    database of release 1.1, then the stock finish and GDS steps
+==================  ==========================================================
+
+``eco/eco.tcl`` works in one session, so that the global router sees every edit:
+
+#. The fill goes. Each cone cell is created under its synthesized name with the
+   prefix ``eco1_``, and each leaf is found in the database by the name of its
+   register, macro or port (an input port's loads go behind its input buffer).
+   Each changed register takes its new D net, and each changed output keeps its
+   output buffer, whose input takes the new net.
+#. Every cell that then drives nothing goes, back to registers, ports and macros.
+#. Each new register becomes the scan flop of its drive and is clocked and
+   scan-enabled from the nets of a register of its own clock found behind its D
+   pin (or ahead of its output). It follows that register in its chain, so the
+   link stays on one leaf buffer, and ``4_scan_chains.txt`` of the variant gives
+   the new order. The six new registers are all on ``hclk`` and join chain 0.
+#. The new cells start at the mean place of the cells they connect to and are
+   legalized with every other cell locked. The script stops if any start cell
+   moved.
+#. Repair sees only the ECO's endpoints. Every other endpoint keeps the timing of
+   the routed start, which a placement estimate does not reproduce, so its paths
+   are set false for this session only and the SDC is written out as it came in.
+   Start cells and untouched nets are set dont_touch, so repair can only size new
+   cells and buffer new nets (setup margin 10 ps, hold margin 15 ps, as in the
+   tree stage).
+#. The wires of every net whose pins changed go, and so do those of every cell
+   that stands beside a new cell (in its row or the rows above and below). With
+   only the first kind open, detailed routing stopped twice in its second
+   iteration with ``DRT-1231`` (no access point) on the scan enable pins of two
+   untouched flops beside new cells.
+
+``eco/route.tcl`` then finds the pin access points again, routes in detail and
+fills. The figures of each run are in ``runs/release_1.2.rst``.
+
 Hold repair margins
 -------------------
 

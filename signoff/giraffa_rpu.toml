@@ -78,19 +78,19 @@ reason = "the counter snapshot is held from the snapshot request until the fabri
 # The abstract and the timing models are committed (make views-commit) and
 # must equal the ones that make views has just built.
 [[rebuilt]]
-committed = "views/giraffa_rpu.lef"
+committed = "views/release_1.1/giraffa_rpu.lef"
 built = "build/views/giraffa_rpu.lef"
 
 [[rebuilt]]
-committed = "views/giraffa_rpu_slow.lib"
+committed = "views/release_1.1/giraffa_rpu_slow.lib"
 built = "build/views/giraffa_rpu_slow.lib"
 
 [[rebuilt]]
-committed = "views/giraffa_rpu_typical.lib"
+committed = "views/release_1.1/giraffa_rpu_typical.lib"
 built = "build/views/giraffa_rpu_typical.lib"
 
 [[rebuilt]]
-committed = "views/giraffa_rpu_fast.lib"
+committed = "views/release_1.1/giraffa_rpu_fast.lib"
 built = "build/views/giraffa_rpu_fast.lib"
 
 # FAULTS IN THE PROJECT'S OWN CHECKS

@@ -12,6 +12,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 seeds=${RANDOM_START_SEEDS:-1 2 3 4 5 6 7 8}
 tests=${RANDOM_START_TESTS:-workload backpressure lazy_ready reset_compute reset_compute_bp reset_fabric status_poll order corners ahb packets}
+bench=${RANDOM_START_BENCH:-$root/tb/giraffa_rpu_tb.sv}
 
 fail() {
     echo "RANDOM START FAIL: $*"
@@ -33,7 +34,7 @@ timeout 900 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style
     --x-initial unique --x-assign unique --timescale 1ns/1ps -O2 -j 4 \
     --top-module giraffa_rpu_tb --Mdir "$work/obj" -o bench \
     "$@" "$root"/tb/models/fakeram7_64x256.v "$root"/tb/models/fakeram_256x64.v \
-    "$root"/scripts/reset_sim/icg_model.v "$root"/tb/giraffa_rpu_tb.sv > "$work/build.log" 2>&1
+    "$root"/scripts/reset_sim/icg_model.v "$bench" > "$work/build.log" 2>&1
 status=$?
 if ((status != 0)); then
     grep -E "%Error" "$work/build.log" | head -20

@@ -6,7 +6,7 @@ module reset_tb;
   localparam int SCAN_CHAINS = 12;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'h52505531;
+  logic [31:0] id_value = 32'h52505531;  // +id=HEX for another release
   localparam int REPORT_LIMIT = 12;
 
   // CLOCKS
@@ -135,14 +135,15 @@ module reset_tb;
     logic [31:0] data;
     read_register(ADDRESS_ID, data);
     expect_known("ahb_hrdata", $isunknown(data), $sformatf("%h", data));
-    if (data !== ID_VALUE) begin
+    if (data !== id_value) begin
       unknowns++;
-      $display("WRONG ID %h, expected %h (%s)", data, ID_VALUE, step);
+      $display("WRONG ID %h, expected %h (%s)", data, id_value, step);
     end
   endtask
 
   // SEQUENCE
   initial begin
+    void'($value$plusargs("id=%h", id_value));
     rst_n = 1'b0;
     hresetn = 1'b0;
     s_axis_tdata = '0;

@@ -38,7 +38,7 @@ if ((status != 0)); then
 fi
 
 # RUN
-timeout 300 vvp -n "$work/reset.vvp" > "$work/sim.log" 2>&1
+timeout 300 vvp -n "$work/reset.vvp" ${RESET_SIM_PLUSARGS:-} > "$work/sim.log" 2>&1
 status=$?
 grep -E "^(UNKNOWN|WRONG|STATUS|ERROR)" "$work/sim.log"
 ((status == 0)) || fail "vvp stopped with status $status (see $work/sim.log)"

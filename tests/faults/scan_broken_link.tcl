@@ -1,4 +1,4 @@
-set results build/flow/results/asap7/giraffa_rpu/base
+set results build/flow/results/asap7/giraffa_rpu/[expr { [info exists ::env(FAULT_VARIANT)] ? $::env(FAULT_VARIANT) : "base" }]
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 
