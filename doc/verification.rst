@@ -500,3 +500,75 @@ Open items
 * The random-start runs cover three seeds in CI. A bench of another level that
   starts this RTL from random values must hold the assertions off until the
   first compute reset ends, as ours does.
+
+Release 1.2
+-----------
+
+Release 1.2 (level ``giraffa_rpu_eco1``) adds SNAPCLR as an ECO. ``tb/`` stays the
+locked bench of release 1.1, and ``eco/tb.patch``, written from the interface
+specification by an author who did not write the RTL patch, makes the bench of the
+ECO level in ``build/eco1/src``. Its configuration (``eco/design.json``) lists the
+eleven runs above and one more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Run
+     - What it does
+     - Review rows
+   * - ``snapclr``
+     - The register map: 0x020 reads 0 at every size, 0x024 to 0xFFC read 0 and
+       ignore writes (no snapshot starts), and SNAPCLR works on every byte lane,
+       halfword and double word. Then 42 SNAPCLR writes during the 597-record
+       workload, their gaps stepped through 0 to 23 ``hclk`` cycles so the copy
+       edges meet every phase of the six-cycle slot, and a final SNAPSHOT. The
+       workload again with each overlap of the specification's table, in flight
+       and queued writes (SSC, CCS, SCS, CSS), and a second write swept 2 to 17
+       cycles after the first. SNAPCLR cut by ``hresetn`` 1 to 5 edges after its
+       data phase, a queued SNAPCLR cut behind a SNAPSHOT, SNAPCLR during
+       ``hresetn`` and in the first cycle after it. SNAPCLR cut by ``rst_n`` 0, 5
+       and 10 cycles after the write and queued cases cut 3 and 12 cycles after,
+       SNAPCLR while compute_reset reads 1 and in the first cycle after it, and a
+       batch after the reset checked against the model.
+     - E1 to E5, E8 to E10
+
+The bench cannot see the copy edge, so it keeps every copy edge and clear edge that
+the reads so far allow. Each copy must equal the records counted from the last
+clear up to, and not including, one edge inside its window, and the window ends
+where bit 0 reads 1 or at the bound of the Requests section. That one rule checks
+that no record is counted twice or lost and that no counter clears without a copy.
+The 42 copies and the final SNAPSHOT add up to the model's counts (597 records, 294
+conflicts, 0 saturated, 0 depth). Every poll checks bits 31:1 of SNAPSHOT and the
+bounds of bit 0, and every fabric reset is followed by reads of bit 0 and the four
+copy registers.
+
+Where the ports cannot decide an outcome, the bench accepts each outcome that the
+specification allows: whether a SNAPCLR cut by ``rst_n`` returns the counts before
+the reset or zeros (both were seen), and whether the copy edge of a write falls at
+one edge or the next inside its window. The restart at the copy edge to 0 or 1 is
+exact only in the saturation harness, which reads the counters.
+
+No bench run reaches 2^32 records, so ``tests/cases/eco_saturation_harness.sv``
+(``make check-saturation``) drives ``rpu_ahb_regs`` alone and loads its four
+counters with 2^32 - 3 by hierarchical assignment. After five events two SNAPSHOTs
+read 2^32 - 1, SNAPCLR copies 2^32 - 1 and the counter restarts at 0, and sixteen
+more SNAPCLRs with one event 0 to 15 cycles later check the restart at 0 or 1
+against whether the event fell before, at or after the copy edge. On the release 1.1
+module it fails with ``SATURATION FAIL SNAPCLR at the limit: bit 0 reads 1 in the
+data phase after the write`` (``make check-saturation-bad``).
+
+The patch's assertion on the clear bit (it may change only while no request is in
+flight) fires in ``snapclr`` when the bit follows the queued clear in every cycle
+(``tests/cases/eco_clear_moves.patch``, ``make check-clear-assert-bad``), with
+``registers: the snapshot clear bit moved while a request is in flight``.
+
+In the full sign-off of the ECO level (runs/release_1.2.rst) the twelve runs pass on
+the RTL and on the synthesized and final netlists from three random starts and from
+all ones, in 1.0 s of RTL simulation. Coverage is 99.25% of lines (793 of 799) and
+98.85% of branches (345 of 349), missing only the decoder lines listed above and the
+counters' saturation, which the harness covers. Mutants: 27 of 30 and 17 of 20 in
+the default draw. The six survivors are those examined above, none in the new
+logic; ``snapclr`` cuts SNAPCLR by compute resets, but the acknowledge left set by
+survivor 107 is still ignored until compute_reset reads 0, and the repeated request
+gives the same zero copy, so no port shows it.

@@ -18,26 +18,18 @@ proc slack_line { label } {
 }
 
 # GLOBAL ROUTE OF THE START
-if { ![env_var_exists_and_non_empty ECO_DEBUG_STOP] } {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # EDITS AND PLACEMENT
 source [file join $::env(ECO_DIR) edit.tcl]
 global_connect
-if { [env_var_exists_and_non_empty ECO_DEBUG_STOP] } {
-  orfs_write_db $::env(RESULTS_DIR)/5_eco_edit.odb
-  exit
-}
 
 # REPAIR OF THE NEW LOGIC
 # Every start cell and every net that no new cell touches is held, so the
 # repairs can only size new cells and buffer new nets.
-set held_cells 0
 foreach inst [$block getInsts] {
   if { ![dict exists $is_new [$inst getName]] } {
     $inst setDoNotTouch 1
-    incr held_cells
   }
 }
 foreach net [$block getNets] {
@@ -75,29 +67,16 @@ slack_line "After the edits, placement estimate of the ECO's paths"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    $inst setPlacementStatus LOCKED
+foreach inst [place_new_cells repair] {
+  dict set is_new [$inst getName] 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set touched_nets [$iterm getNet] 1
+    }
   }
 }
-detailed_placement
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $start_place $name] } {
-    lassign [dict get $start_place $name] x y orient status
-    if { [$inst getLocation] ne [list $x $y] } {
-      utl::error FLW 1121 "ECO: $name moved in the repair."
-    }
-    $inst setPlacementStatus $status
-    $inst setDoNotTouch 0
-  } else {
-    dict set is_new $name 1
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" } {
-        dict set touched_nets [$iterm getNet] 1
-      }
-    }
-  }
+  $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
   $net setDoNotTouch 0

@@ -54,7 +54,8 @@ proc odb_name { name } {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# An input port's loads hang on its input buffer where it has one.
+# An input port's loads hang behind its input buffer and the hold buffers
+# ahead of it, so that new paths from the port see the same delay as the old.
 proc port_load_net { name } {
   global block
   set bterm [$block findBTerm $name]
@@ -62,23 +63,31 @@ proc port_load_net { name } {
     utl::error FLW 1101 "ECO: no port $name."
   }
   set net [$bterm getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
-    }
-  }
-  if { [llength $loads] == 1 } {
-    set inst [[lindex $loads 0] getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] && [string match input* [$inst getName]] } {
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isOutputSignal] } {
-          return [$iterm getNet]
-        }
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
       }
     }
+    if { [llength $loads] != 1 } {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set next [$iterm getNet]
+      }
+    }
+    if { $next == "NULL" } {
+      return $net
+    }
+    set net $next
   }
-  return $net
 }
 
 # NEW REGISTERS
@@ -469,22 +478,33 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-foreach inst [$block getInsts] {
-  if { ![dict exists $is_new [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
+# Legalizes every cell that the start lacks with the start's cells locked,
+# stops if one of those moved, and gives them back their status. Returns the
+# cells that the start lacks.
+proc place_new_cells { stage } {
+  global block start_place
+  foreach inst [$block getInsts] {
+    if { [dict exists $start_place [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $start_place $name] } {
+  detailed_placement
+  set new {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $start_place $name] } {
+      lappend new $inst
+      continue
+    }
     lassign [dict get $start_place $name] x y orient status
     if { [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient } {
-      utl::error FLW 1114 "ECO: $name moved."
+      utl::error FLW 1114 "ECO: $name moved in the $stage."
     }
     $inst setPlacementStatus $status
   }
+  return $new
 }
+place_new_cells placement
 check_placement
 
 # TOUCHED NETS
