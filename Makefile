@@ -437,6 +437,7 @@ signoff-eco1:
 	$(MAKE) --no-print-directory views-check-bad VIEWS=$(ECO_VIEWS) || { echo "FAIL  make views-check-bad"; status=1; }; \
 	$(MAKE) --no-print-directory report-clock-groups VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT_ECO) \
 	  || { echo "FAIL  make report-clock-groups"; status=1; }; \
+	$(MAKE) --no-print-directory report-eco-paths || { echo "FAIL  make report-eco-paths"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED: giraffa_rpu_eco1"; fi; \
 	exit $$status
 

@@ -15,8 +15,8 @@ foreach library [concat [setting [dict get $library_variables $corner]] [setting
 }
 read_db [setting PATHS_ODB]
 read_spef [setting PATHS_SPEF]
+set ::clock_tree_built 1
 read_sdc [setting PATHS_SDC]
-set_propagated_clock [all_clocks]
 source [setting PATHS_EDITS]
 set block [ord::get_db_block]
 
@@ -41,12 +41,17 @@ foreach {name master connections} $eco_registers {
 }
 
 set output [open [setting PATHS_OUT] a]
+# Path ends go stale at the next query, so each one's values are kept first.
+proc worst_path { side args } {
+  set end [lindex [find_timing_paths -path_delay $side -sort_by_slack {*}$args] 0]
+  return [list [expr { [$end slack] * 1e12 }] [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+}
+
 foreach {side label} {max setup min hold} {
-  set worst [lindex [find_timing_paths -path_delay $side -to $pins -sort_by_slack] 0]
-  set all [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
+  lassign [worst_path $side -to $pins] eco_slack eco_end eco_start
+  lassign [worst_path $side] block_slack block_end block_start
   set line [format "%s %s: ECO endpoints %+.1f ps at %s from %s; whole block %+.1f ps at %s" $corner $label \
-    [expr { [$worst slack] * 1e12 }] [get_full_name [$worst pin]] [get_full_name [get_property $worst startpoint]] \
-    [expr { [$all slack] * 1e12 }] [get_full_name [$all pin]]]
+    $eco_slack $eco_end $eco_start $block_slack $block_end]
   puts $line
   puts $output $line
 }
