@@ -189,3 +189,8 @@ report-eco-paths:
 	    > /dev/null || exit 1; \
 	done
 	cat $(ECO_PATHS)
+
+# PICTURE
+picture-eco1:
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_DEF=$(ECO_RESULTS)/6_final_picture.def $(OPENROAD) flow/picture.tcl
+	python3 flow/picture.py --routed $(ECO_RESULTS)/6_final_picture.def $(ECO_REPORTS)/giraffa_rpu_routed.png $(PICTURE_LEFS)
