@@ -434,7 +434,7 @@ signoff-eco1:
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory check-scan-sim VARIANT=$(ECO_VARIANT) || { echo "FAIL  make check-scan-sim"; status=1; }; \
-	$(MAKE) --no-print-directory views-check-bad VIEWS=$(ECO_VIEWS) || { echo "FAIL  make views-check-bad"; status=1; }; \
+	$(MAKE) --no-print-directory views-check-bad VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS) || { echo "FAIL  make views-check-bad"; status=1; }; \
 	$(MAKE) --no-print-directory report-clock-groups VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT_ECO) \
 	  || { echo "FAIL  make report-clock-groups"; status=1; }; \
 	$(MAKE) --no-print-directory report-eco-paths || { echo "FAIL  make report-eco-paths"; status=1; }; \
