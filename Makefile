@@ -19,6 +19,16 @@ LOGS       := $(FLOW_BUILD)/logs/asap7/giraffa_rpu/$(VARIANT)
 REPORTS    := $(FLOW_BUILD)/reports/asap7/giraffa_rpu/$(VARIANT)
 NUM_CORES  ?= 4
 
+# PINNED THREAD COUNTS
+# Global route, the repair after it and detailed route give a database that
+# depends on the thread count: a clean build at 8 threads left the 14-thread
+# build at 5_1_grt (the clock tree database was equal). The stages from global
+# route on therefore run at a fixed count whatever NUM_CORES says, so that any
+# build repeats the committed views: 14 for the base flow, as release 1.1 was
+# built, and 12 for the ECO level, as release 1.2's views were written.
+ROUTE_THREADS := 14
+ECO_THREADS   := 12
+
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -29,6 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   VERILOG_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(FLOW_SDC))
 OPENROAD = openroad -exit -no_splash -no_init -threads $(NUM_CORES)
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 # STAGE KEYS
 # A stage runs again when the content of its inputs changes, whatever the
@@ -252,14 +263,14 @@ grt-stage: $(STAMPS)/grt-$(GRT_KEY)
 
 $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/grt-*
-	$(ORFS) do-5_1_grt
+	$(ORFS_ROUTE) do-5_1_grt
 	touch $@
 
 route-stage: $(STAMPS)/route-$(ROUTE_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	rm -f $(STAMPS)/route-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc
 	touch $@
@@ -276,8 +287,8 @@ eco-stage: $(STAMPS)/eco-$(ECO_KEY)
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco-*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_SETTINGS)
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	touch $@
 
 # FINAL DATABASE, REPORT AND GDS
@@ -287,8 +298,8 @@ final-stage: $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	rm -f $(STAMPS)/final-*
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_ROUTE) do-finish
+	$(ORFS_ROUTE) do-gds
 	touch $@
 
 # HAND-OFF VIEWS
@@ -297,7 +308,7 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/eco-$(ECO_KEY)
 VIEWS := $(CURDIR)/build/views
 VIEWS_BAD = $(VIEWS)-bad
 PYTHON_EXE ?= python3
-VIEWS_RUN = $(ORFS) run VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) LOG_DIR=$(VIEWS)/logs
+VIEWS_RUN = $(ORFS_ROUTE) run VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) LOG_DIR=$(VIEWS)/logs
 
 .PHONY: views views-only views-check views-check-bad views-commit
 

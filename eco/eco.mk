@@ -19,6 +19,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(ECO_VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   VERILOG_FILES="$(ECO_RTL)" SDC_FILE=$(abspath $(FLOW_SDC))
+# The edit, route and final stages run at the pinned ECO_THREADS (Makefile).
+ECO_ORFS_ROUTE = $(ECO_ORFS) NUM_CORES=$(ECO_THREADS)
 
 .PHONY: eco-sources eco-synth eco-cones eco1
 
@@ -76,22 +78,22 @@ $(ECO_STAMPS)/edit-$(ECO_EDIT_KEY):
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS) \
+	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS) \
 	  ECO_DIR=$(CURDIR)/eco ECO_EDITS=$(ECO_BUILD)/edits.tcl ECO_START_CHAINS=$(RESULTS)/4_scan_chains.txt \
 	  ECO_CHAINS=$(ECO_RESULTS)/4_scan_chains.txt ECO_CHANGES=$(ECO_BUILD)/changes.txt
 	touch $@
 
 $(ECO_STAMPS)/route-$(ECO_ROUTE_KEY): $(ECO_STAMPS)/edit-$(ECO_EDIT_KEY)
 	rm -f $(ECO_STAMPS)/route-* $(ECO_STAMPS)/final-*
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_eco_route
+	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_eco_route
 	touch $@
 
 eco-final-stage: $(ECO_STAMPS)/final-$(ECO_FINAL_KEY)
 
 $(ECO_STAMPS)/final-$(ECO_FINAL_KEY): $(ECO_STAMPS)/route-$(ECO_ROUTE_KEY)
 	rm -f $(ECO_STAMPS)/final-*
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
+	$(ECO_ORFS_ROUTE) do-finish
+	$(ECO_ORFS_ROUTE) do-gds
 	touch $@
 
 # FROZEN TABLE
