@@ -63,8 +63,11 @@ eco-cones: eco-synth
 # EDIT, PLACEMENT, REPAIR AND ROUTE
 # The stage keys of the edit list and of the base flow's final database are
 # known only after synthesis and eco-cones, so a second make reads them.
-ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15
-ECO_EDIT_KEY = $(call key,$(wildcard $(ECO_BUILD)/edits.tcl) eco/eco.tcl eco/edit.tcl flow/netlist_trace.tcl,$(ECO_SETTINGS) $(FINAL_KEY))
+# The name differs from the base flow's ECO_SETTINGS: this file is included in
+# the Makefile, and a second ECO_SETTINGS replaced the base stage's hold margin
+# of 5 ps with 15 ps in its recipe while its stage key kept 5.
+ECO1_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15
+ECO_EDIT_KEY = $(call key,$(wildcard $(ECO_BUILD)/edits.tcl) eco/eco.tcl eco/edit.tcl flow/netlist_trace.tcl,$(ECO1_SETTINGS) $(FINAL_KEY))
 ECO_ROUTE_KEY = $(call key,eco/route.tcl,$(ECO_EDIT_KEY))
 ECO_FINAL_KEY = $(call key,flow/final.mk flow/final_report.tcl,$(ECO_ROUTE_KEY))
 
@@ -78,7 +81,7 @@ $(ECO_STAMPS)/edit-$(ECO_EDIT_KEY):
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO_SETTINGS) \
+	$(ECO_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco $(ECO1_SETTINGS) \
 	  ECO_DIR=$(CURDIR)/eco ECO_EDITS=$(ECO_BUILD)/edits.tcl ECO_START_CHAINS=$(RESULTS)/4_scan_chains.txt \
 	  ECO_CHAINS=$(ECO_RESULTS)/4_scan_chains.txt ECO_CHANGES=$(ECO_BUILD)/changes.txt
 	touch $@
