@@ -38,9 +38,9 @@ no chain ends on a flop that takes data from the other clock.
 Release 1.2 (level ``giraffa_rpu_eco1``, ``doc/flow.rst``, Functional ECO of
 release 1.2) adds six ``hclk`` flops of the snapshot clear to chain 0, which then
 has 189 flops and still inverts. Each new flop follows a register of
-``u_ahb_regs`` on the same leaf buffer: ``clear_write_q`` and ``settle_q[0]`` to
-``settle_q[2]`` follow ``snap_want_q``, ``snap_clear_q`` and ``want_clear_q``
-follow ``snap_req_q``. The ``clk`` chains are unchanged, so they stay within one
+``u_ahb_regs`` on the same leaf buffer: ``clear_write_q`` follows
+``snap_valid_q``, ``settle_q[0]`` to ``settle_q[2]`` follow ``snap_want_q``, and
+``snap_clear_q`` and ``want_clear_q`` follow ``snap_req_q``. The ``clk`` chains are unchanged, so they stay within one
 flop of each other. ``4_scan_chains.txt`` of the variant gives the order, and the
 scan view, the floorplan check and the scan-shift simulation of that level read it.
 

@@ -442,6 +442,21 @@ passed there, and is run after a full ``make signoff``. The sign-off check
 committed files equal to the ones just built. The GDS, netlist, SPEF, SDC and
 chain files are rebuilt by every run and are not committed.
 
+Thread counts
+-------------
+
+The Makefile runs the stages from global route on, the views included, at
+``ROUTE_THREADS`` (14, as release 1.1 was built) and the ECO level's edit,
+route and final stages at ``ECO_THREADS`` (12, as release 1.2's committed views
+were built), whatever ``NUM_CORES`` says; ``NUM_CORES`` sets the threads of
+synthesis to the clock tree and the jobs of ``signoff run``. Detailed routing
+and repair split their work by thread, and ``rebuilt`` holds the committed
+views byte-equal to the rebuilt ones, so the count is pinned rather than left
+to the machine. Whether another count would give a different database was not
+settled: the one comparison made (*Release 1.2*, ``runs/release_1.2.rst``,
+Release runs) also had the settings clash described there. Release 1.1 at
+ae57225 predates the pin and was built and repeated at ``NUM_CORES=14``.
+
 Run time and memory
 -------------------
 

@@ -28,6 +28,16 @@ release bars and the project's own checks. It gave SIGNOFF PASS with 31 checks
 passed and every project check passing, and its views are the ones described
 here.
 
+The views to integrate are those of release 1.2 (``views/`` and
+``build/views_eco1/``, level ``giraffa_rpu_eco1``), whose layout is release 1.1's
+with the ECO of SNAPCLR (*Implementation flow*, section Functional ECO of release
+1.2). The ECO moved no start cell and kept every pin, the outline, the grid and the
+clock tree, and its LEF is byte-equal to release 1.1's. Its sign-off figures that
+differ from release 1.1's are in ``runs/release_1.2.rst``: setup 10.4 ps at SS and
+hold 5.6 ps at FF, power 73.84 mW. The other figures here are release 1.1's and
+were not measured again on release 1.2, since the ECO changed only cells of the
+register module and the wires beside them. Release 1.1's views stay in ``views/release_1.1/``.
+
 Release 1.1 differs from release 1.0 in layout only, with the same RTL, outline,
 pins, SRAMs and constraints. After the clock tree is built, the scan chains are
 stitched again by clock leaf (*Scan and reset checks*, section Order by clock

@@ -144,6 +144,35 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 75,140 placed, 1,427 hold buffers, 10,191.2 um2
+   * - ``release_1.2.rst``, ECO runs
+     - release 1.2 patch, ECO level (d9c7bff, e9290e0)
+     - edit, route: stopped twice on DRT-1231; with neighbour nets rerouted, 0
+       violations. Sign-off trial: electrical port_buffers failed, fixed in e9290e0
+     - +10.1
+     - 0
+     - +5.6 ps at FF
+     - 0
+     - 0 in the sampled windows
+     - 522 added, 413 removed, 0 moved
+   * - ``release_1.2.rst``, record run
+     - release 1.2 patch, ECO level (0cca427)
+     - make signoff --record: SIGNOFF PASS at both levels (29 and 30 passed)
+     - +10.4
+     - 0
+     - +5.6 ps at FF, +25.0 ps at SS
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,247 placed, 520 added, 413 removed, 10,199.8 um2
+   * - ``release_1.2.rst``, release runs
+     - 13a9990, clean clone, empty build
+     - make release: SIGNOFF FAIL at both levels on rebuilt only (30 and 31 passed);
+       cause a make settings clash, fixed in a7a658c; views then byte-equal
+     - not read
+     - not read
+     - +6.9 ps at FF on the base level (clash)
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,253 cells in the ECO netlist
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is
