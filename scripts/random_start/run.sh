@@ -29,9 +29,13 @@ mkdir -p "$work"
 
 # BUILD
 # Every flop and memory word starts from its own random value, and the
-# design's assertions stay in.
+# design's assertions stay in. The C++ of the bench's test process is one
+# coroutine of about 150,000 lines, which gcc cannot split: at Verilator's
+# default OPT_FAST (-Os) it took over 900 s on one machine and 628 s at -O1,
+# and 24 s at -O0, so the fast files are compiled at -O0.
 timeout 900 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --timescale 1ns/1ps -O2 -j 4 \
+    -MAKEFLAGS "OPT_FAST=-O0" \
     --top-module giraffa_rpu_tb --Mdir "$work/obj" -o bench \
     "$@" "$root"/tb/models/fakeram7_64x256.v "$root"/tb/models/fakeram_256x64.v \
     "$root"/scripts/reset_sim/icg_model.v "$bench" > "$work/build.log" 2>&1
