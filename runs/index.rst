@@ -173,6 +173,16 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 75,253 cells in the ECO netlist
+   * - ``release_1.2.rst``, release runs
+     - 981e263, clean clone, empty build
+     - make release: SIGNOFF PASS at both levels (31 and 32 passed); project check
+       check-clear-assert-bad failed on a bench build time-out, fixed in 6865c28
+     - +10.4 (ECO level), +10.6 (base)
+     - 0
+     - +5.6 ps at FF (ECO level), +5.1 (base)
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,247 placed, 520 added, 413 removed
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

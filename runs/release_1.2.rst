@@ -127,6 +127,27 @@ out byte-equal to the committed ``views/release_1.1/`` and ``views/`` (``cmp``),
 each with ``VIEWS CHECK PASS``. No sign-off run was made on that build, and it is
 not a clean release run.
 
+Third release run, ``make release NUM_CORES=14`` in a clean clone of 981e263
+with an empty build folder on a new machine, 187 minutes (stages 107 minutes,
+views, sign-off and checks 80)::
+
+    SIGNOFF PASS giraffa_rpu: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS giraffa_rpu_eco1: 32 passed; not applicable: antenna, levels
+
+Both levels passed every check of the command, ``rebuilt`` (4 of 4), ``faults``
+(4 of 4 and 5 of 5), ``record`` (20 of 20) and the ECO level's ``frozen`` (7 of
+7) and ``goals`` (9 of 9) included; the base ECO stage made 5 setup swaps and no
+hold swap, and every figure of ``report.json`` equalled the record run's. The
+base level's own checks passed. On the ECO level, ``check-clear-assert-bad``
+failed, so the make run ended with exit status 2: the bench with the planted
+moving clear bit never ran, because gcc at ``-Os`` was still compiling the
+bench's test process (one C++ coroutine of about 150,000 lines) when the
+900 s limit of ``scripts/random_start/run.sh`` stopped the build. The same
+file took 628 s at ``-O1`` and 24 s at ``-O0``. Since 6865c28 the script
+compiles Verilator's fast files at ``-O0``; the bad case then fired the clear
+bit's assertion and the good case passed, each built and run in under a
+minute. This run is not a release, since one project check failed.
+
 Record run
 ----------
 

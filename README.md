@@ -28,12 +28,14 @@ Functional ECO of release 1.2). The two levels are signed off side by side:
 `giraffa_rpu` (release 1.1 as make rebuilds it) and `giraffa_rpu_eco1` (release 1.2).
 
 Where release 1.2 stands (`runs/release_1.2.rst`): the record run of 0cca427 gave
-SIGNOFF PASS at both levels, and its figures are the table below. The release run from a
-clean clone of 13a9990 with an empty build folder failed `rebuilt` at both levels and
-passed every other check: a make variable of the ECO level gave the base flow's ECO
-stage a 15 ps hold margin instead of 5 ps, fixed in a7a658c. In that clone's build, with the stages from the base ECO on made again after the fix, the views of both levels came out byte-equal to the committed ones (no sign-off run on it). A release
-run of a7a658c or later from a clean clone with an empty build folder has not yet been
-made, so release 1.2 is not yet released.
+SIGNOFF PASS at both levels, and its figures are the table below. The release run from
+a clean clone of 13a9990 failed `rebuilt` at both levels on a make settings clash,
+fixed in a7a658c. The release run from a clean clone of 981e263 with an empty build
+folder gave SIGNOFF PASS under `--release` at both levels (31 and 32 checks passed,
+the faults, `rebuilt` and `[frozen]` included), but one project check,
+`check-clear-assert-bad`, failed on a time-out of its bench build, fixed in 6865c28. A
+release run of 6865c28 or later from a clean clone with an empty build folder has not
+yet ended with every check passing, so release 1.2 is not yet released.
 
 What changed for software (*Giraffa-RPU interface*, AHB-Lite registers and Counters and
 snapshot):
@@ -134,7 +136,8 @@ Closed:
 Open:
 
 * Release 1.2's run of `make release` from a clean clone with an empty build folder on
-  a7a658c or later (the run of 13a9990 failed `rebuilt` on the settings clash above).
+  6865c28 or later (the run of 13a9990 failed `rebuilt` on the settings clash above, the
+  run of 981e263 the clear bit's bad case on a build time-out).
 * Margins are thin: setup 10.4 ps at SS and hold 5.6 ps at FF on release 1.2 (10.6
   and 5.1 on release 1.1). The worst hold path is the scan link of release 1.1 from an
   ungated leaf to the array's gated leaf; the restitching orders leaf groups by place,
@@ -160,7 +163,7 @@ Open:
 
 ## Rebuilding release 1.2
 
-    git clone <this repository> giraffa && cd giraffa && git checkout a7a658c   # or later; no clean release run yet
+    git clone <this repository> giraffa && cd giraffa && git checkout 6865c28   # or later; no clean release run yet
     make release NUM_CORES=14
 
 Global route, detailed route and the ECO's stages run at a pinned thread count (14
@@ -170,7 +173,7 @@ counts). It rebuilds release 1.1's stages from synthesis, then the ECO level (pa
 synthesis, cones, edit, route, finish), writes and checks the views of both levels,
 and runs `signoff run --release` on `signoff/giraffa_rpu.toml` and
 `signoff/giraffa_rpu_eco1.toml`, each followed by the project's own checks.
-The release run of 13a9990 took 186 minutes on 14 cores from an empty build folder.
+The release runs of 13a9990 and 981e263 took 186 and 187 minutes on 14 cores from an empty build folder.
 
 ## Rebuilding release 1.1
 
