@@ -183,6 +183,16 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 75,247 placed, 520 added, 413 removed
+   * - ``release_1.2.rst``, release run (release 1.2)
+     - 6865c28, clean clone, empty build
+     - make release: SIGNOFF PASS at both levels (31 and 32 passed, faults 4/4 and
+       5/5, rebuilt, frozen, record), every project check passed, 168 min
+     - +10.4 (ECO level), +10.6 (base)
+     - 0
+     - +5.6 ps at FF (ECO level), +5.1 (base)
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 75,247 placed, 520 added, 413 removed
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

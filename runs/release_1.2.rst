@@ -146,7 +146,35 @@ bench's test process (one C++ coroutine of about 150,000 lines) when the
 file took 628 s at ``-O1`` and 24 s at ``-O0``. Since 6865c28 the script
 compiles Verilator's fast files at ``-O0``; the bad case then fired the clear
 bit's assertion and the good case passed, each built and run in under a
-minute. This run is not a release, since one project check failed.
+minute. This run is not the release, since one project check failed.
+
+Release run
+-----------
+
+Release 1.2 is commit 6865c28. ``make release NUM_CORES=14`` in a clean clone of
+6865c28 with an empty build folder, on the machine of the third run, ended with
+exit status 0 after 168 minutes: base stages 65 minutes (detailed route 29.3
+minutes, 28.9 GB at its peak), base views 12, ECO stages 26, then the ECO
+level's views, both sign-off runs and the project checks 65::
+
+    SIGNOFF PASS giraffa_rpu: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS giraffa_rpu_eco1: 32 passed; not applicable: antenna, levels
+
+    giraffa_rpu       lock 3/3, rebuilt 4/4, goals 5/5, faults 4/4, record 20/20
+    giraffa_rpu_eco1  lock 3/3, rebuilt 4/4, frozen 7/7, goals 9/9, faults 5/5,
+                      record 20/20
+
+The project's checks, as the run's log shows them: on each level
+``VIEWS CHECK PASS``, ``FLOORPLAN CHECK PASSED``, ``CLOCK REPORT PASSED`` at three
+corners, ``RESET SIM PASS`` (1,867 samples and 9 register reads, none unknown),
+``SCAN SIM PASS: 12 chains`` and the bad views rejected (``VIEWS CHECK FAIL`` on
+the planted views); on the ECO level also ``SATURATION PASS`` and its bad case,
+the clear bit's assertion firing on the moving bit, and ``make
+report-eco-paths`` (the changed paths below, unchanged). The base ECO stage made
+5 setup swaps and no hold swap. Every figure of both levels' ``report.json``
+equalled the third run's but the RTL simulation time, and the 18 figures of each
+level in ``runs/signoff.csv`` equalled the record run's to their recorded
+rounding, so the figures below serve for the release.
 
 Record run
 ----------

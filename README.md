@@ -27,15 +27,16 @@ netlist into release 1.1's layout with every other cell held (*Implementation fl
 Functional ECO of release 1.2). The two levels are signed off side by side:
 `giraffa_rpu` (release 1.1 as make rebuilds it) and `giraffa_rpu_eco1` (release 1.2).
 
-Where release 1.2 stands (`runs/release_1.2.rst`): the record run of 0cca427 gave
-SIGNOFF PASS at both levels, and its figures are the table below. The release run from
-a clean clone of 13a9990 failed `rebuilt` at both levels on a make settings clash,
-fixed in a7a658c. The release run from a clean clone of 981e263 with an empty build
-folder gave SIGNOFF PASS under `--release` at both levels (31 and 32 checks passed,
-the faults, `rebuilt` and `[frozen]` included), but one project check,
-`check-clear-assert-bad`, failed on a time-out of its bench build, fixed in 6865c28. A
-release run of 6865c28 or later from a clean clone with an empty build folder has not
-yet ended with every check passing, so release 1.2 is not yet released.
+Release 1.2 is commit 6865c28. `make release NUM_CORES=14` in a clean clone with an
+empty build folder gave SIGNOFF PASS under `--release` at both levels, in 168 minutes:
+`giraffa_rpu` 31 passed and `giraffa_rpu_eco1` 32 passed, the planted faults (4 and
+5), `rebuilt` (the committed LEF and Liberty files of both levels byte-equal to the
+ones just built), `record` and the ECO level's `[frozen]` table and goals included,
+and every project check of both levels passed (`runs/release_1.2.rst`). The 18
+figures of each level that `runs/signoff.csv` holds from the record run of 0cca427,
+whose figures are the table below, came out equal to their recorded rounding. Two earlier release runs failed: the run of 13a9990 on a make settings
+clash (`rebuilt`, fixed in a7a658c), the run of 981e263 on a time-out of one project
+check's bench build (fixed in 6865c28).
 
 What changed for software (*Giraffa-RPU interface*, AHB-Lite registers and Counters and
 snapshot):
@@ -51,7 +52,7 @@ snapshot):
 * ID reads 0x52505532 ("RPU2"); addresses 0x024 to 0xFFF read 0.
 * Timing at the ports, the LEF abstract and the pin order are those of release 1.1.
 
-| Target | Limit | Measured (record run of 0cca427, level `giraffa_rpu_eco1`) |
+| Target | Limit | Measured (record run of 0cca427, level `giraffa_rpu_eco1`; the release run of 6865c28 gave the same slack, power and `[frozen]` figures) |
 |---|---|---|
 | Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +10.4 ps (TT +157.0, FF +205.2); release 1.1 +10.6 |
 | Fabric clock `hclk`, func | 400 MHz | setup +1,822.6 ps at SS, hold +13.8 ps at FF |
@@ -131,13 +132,11 @@ Closed:
   the slack of each clock group, and on the ECO level the changed paths. In a release
   run each also fails on its planted bad input (`[[fault]]` rows, five on the ECO
   level).
-* `make release` from a clean clone for release 1.0 (5f7684b) and 1.1 (ae57225).
+* `make release` from a clean clone for release 1.0 (5f7684b), 1.1 (ae57225) and 1.2
+  (6865c28).
 
 Open:
 
-* Release 1.2's run of `make release` from a clean clone with an empty build folder on
-  6865c28 or later (the run of 13a9990 failed `rebuilt` on the settings clash above, the
-  run of 981e263 the clear bit's bad case on a build time-out).
 * Margins are thin: setup 10.4 ps at SS and hold 5.6 ps at FF on release 1.2 (10.6
   and 5.1 on release 1.1). The worst hold path is the scan link of release 1.1 from an
   ungated leaf to the array's gated leaf; the restitching orders leaf groups by place,
@@ -163,7 +162,7 @@ Open:
 
 ## Rebuilding release 1.2
 
-    git clone <this repository> giraffa && cd giraffa && git checkout 6865c28   # or later; no clean release run yet
+    git clone <this repository> giraffa && cd giraffa && git checkout 6865c28
     make release NUM_CORES=14
 
 Global route, detailed route and the ECO's stages run at a pinned thread count (14
@@ -173,7 +172,9 @@ counts). It rebuilds release 1.1's stages from synthesis, then the ECO level (pa
 synthesis, cones, edit, route, finish), writes and checks the views of both levels,
 and runs `signoff run --release` on `signoff/giraffa_rpu.toml` and
 `signoff/giraffa_rpu_eco1.toml`, each followed by the project's own checks.
-The release runs of 13a9990 and 981e263 took 186 and 187 minutes on 14 cores from an empty build folder.
+The release run of 6865c28 took 168 minutes on 14 cores from an empty build folder
+(base stages 65 minutes, detailed route 29 minutes of them at 28.9 GB; base views 12;
+ECO stages 26; the ECO level's views, both sign-off runs and the project checks 65).
 
 ## Rebuilding release 1.1
 
