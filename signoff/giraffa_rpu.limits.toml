@@ -9,6 +9,9 @@ ir_drop_pct = 3.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+corner = "SS"   # every target is at SS, 0.63 V, 100 C, the static drop included
+
 [power.macro_mw]
 fakeram7_64x256 = 3.0
 fakeram_256x64 = 3.0
