@@ -23,11 +23,9 @@ NUM_CORES  ?= 4
 # Global route, the repair after it and detailed route give a database that
 # depends on the thread count: a clean build at 8 threads left the 14-thread
 # build at 5_1_grt (the clock tree database was equal). The stages from global
-# route on therefore run at a fixed count whatever NUM_CORES says, so that any
-# build repeats the committed views: 14 for the base flow, as release 1.1 was
-# built, and 12 for the ECO level, as release 1.2's views were written.
+# route on therefore run at 14 threads whatever NUM_CORES says, so that any
+# build repeats the committed views.
 ROUTE_THREADS := 14
-ECO_THREADS   := 12
 
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -167,18 +165,30 @@ check-flow-bad: bad-database
 	@echo "check_flow rejected the bad database"
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := signoff-design signoff-design-eco1 check-saturation check-saturation-bad check-reset-sim-eco1 check-reset-sim check-reset-sim-bad check-random-start check-random-start-bad ci-flow signoff-early check-floorplan-bad check-flow-bad
+CI_STEPS := signoff-design check-saturation check-saturation-bad check-reset-sim check-reset-sim-bad \
+  check-random-start check-random-start-bad check-clear-assert-bad check-regs-bad ci-flow signoff-early \
+  check-floorplan-bad check-flow-bad
 
 ci-steps:
 	@echo $(CI_STEPS)
 
 ci: $(CI_STEPS)
 
-signoff-design:
+signoff-design: bench-sources
 	signoff run signoff/giraffa_rpu.toml --only lock,design,bench,mutants,coverage
 
-signoff-design-eco1: eco-sources
-	signoff run signoff/giraffa_rpu_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco1_design
+# BENCH SOURCES
+# tb/ stays as the lock has it. The bench changes of releases 1.2 and 1.3 are
+# bench/giraffa_rpu_tb.patch, applied to a copy that design.json names.
+BENCH := build/bench/tb/giraffa_rpu_tb.sv
+
+.PHONY: bench-sources
+
+bench-sources:
+	rm -rf build/bench
+	mkdir -p build/bench/tb
+	cp tb/giraffa_rpu_tb.sv build/bench/tb/
+	patch -s -p1 -d build/bench < bench/giraffa_rpu_tb.patch
 
 signoff-early:
 	signoff run signoff/giraffa_rpu.toml --early $(RESULTS)/3_3_place_gp.odb
@@ -393,9 +403,9 @@ views-check-bad:
 
 # COMMITTED VIEWS
 # The LEF abstract and the Liberty models are committed and held equal to the
-# built ones at sign-off. Copy them after a full run. Release 1.1's stand in
-# views/release_1.1, and release 1.2's, from the ECO level, in views/.
-VIEWS_COMMITTED ?= views/release_1.1
+# built ones at sign-off. Copy them after a full run. Earlier releases' views
+# stand in views/release_1.1 and views/release_1.2.
+VIEWS_COMMITTED ?= views
 
 views-commit:
 	grep -q "^VIEWS CHECK PASS" $(VIEWS)/logs/views_check.txt
@@ -406,50 +416,25 @@ views-commit:
 	done
 
 # SIGN-OFF
-# Every stage of both levels is rebuilt as its inputs require: release 1.1's
-# flow (giraffa_rpu) and the functional ECO on its final database
-# (giraffa_rpu_eco1, eco/eco.mk). Then the sign-off command and the project's
-# own checks run on each level, with the bad views and the slack of each clock
+# Every stage is rebuilt as its inputs require. Then the sign-off command and
+# the project's own checks run, with the bad views and the slack of each clock
 # group on the run's parasitics. All of them run even when one fails.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_OUT_ECO := build/signoff/eco1
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-base signoff-eco1
+.PHONY: signoff
 
-signoff: views views-eco1
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
-	exit $$status
-
-signoff-base:
+signoff: views bench-sources
 	@status=0; \
 	signoff run signoff/giraffa_rpu.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan STAGE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
-	for target in check-reset-sim check-scan-sim views-check-bad report-clock-groups; do \
+	for target in check-reset-sim check-scan-sim check-saturation check-saturation-bad check-clear-assert-bad \
+	  check-regs-bad views-check-bad report-clock-groups; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED: giraffa_rpu"; fi; \
-	exit $$status
-
-signoff-eco1:
-	@status=0; \
-	signoff run signoff/giraffa_rpu_eco1.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT_ECO) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-eco1 || status=1; \
-	$(MAKE) --no-print-directory check-clocks VARIANT=$(ECO_VARIANT) || status=1; \
-	for target in check-reset-sim-eco1 check-saturation check-saturation-bad check-clear-assert-bad; do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAIL  make $$target"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory check-scan-sim VARIANT=$(ECO_VARIANT) || { echo "FAIL  make check-scan-sim"; status=1; }; \
-	$(MAKE) --no-print-directory views-check-bad VARIANT=$(ECO_VARIANT) VIEWS=$(ECO_VIEWS) || { echo "FAIL  make views-check-bad"; status=1; }; \
-	$(MAKE) --no-print-directory report-clock-groups VARIANT=$(ECO_VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT_ECO) \
-	  || { echo "FAIL  make report-clock-groups"; status=1; }; \
-	$(MAKE) --no-print-directory report-eco-paths || { echo "FAIL  make report-eco-paths"; status=1; }; \
-	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED: giraffa_rpu_eco1"; fi; \
+	if [ $$status -ne 0 ]; then echo "SIGN-OFF RUN FAILED"; fi; \
 	exit $$status
 
 # RELEASE
@@ -459,8 +444,7 @@ signoff-eco1:
 .PHONY: release
 
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_OUT=build/signoff/release SIGNOFF_OUT_ECO=build/signoff/eco1_release \
-	  SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_OUT=build/signoff/release SIGNOFF_ARGS=--release
 
 # FOUR-STATE RESET SIMULATION
 DFT_BUILD := $(CURDIR)/build/dft
@@ -488,15 +472,21 @@ check-reset-sim-bad:
 	@echo "the reset simulation rejected the valid without reset"
 
 # RANDOM-START SIMULATION
-# The bench on the RTL from random flop and memory values, assertions on.
+# The bench on the RTL from random flop and memory values, assertions on,
+# for every test that sign-off runs. The sign-off bench may not reach inside
+# the design, so the two crossing assertions of the register module are bound
+# in here (tests/cases/regs_crossing_check.sv).
 RANDOM_START_SEEDS ?= 5 6 7
+RANDOM_START_TESTS ?= $(shell python3 -c 'import json; print(" ".join(t for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=") for t in a[6:].split(",")))')
+CROSSING_CHECK := tests/cases/regs_crossing_check.sv
 
-.PHONY: check-random-start check-random-start-bad
+.PHONY: check-random-start check-random-start-bad check-clear-assert-bad check-regs-bad
 
-check-random-start:
+check-random-start: bench-sources
 	mkdir -p $(DFT_BUILD)
-	RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" scripts/random_start/run.sh $(DFT_BUILD)/random_start \
-	  $(RTL_FILES) 2>&1 | tee $(DFT_BUILD)/random_start.log
+	RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" RANDOM_START_TESTS="$(RANDOM_START_TESTS)" \
+	  RANDOM_START_BENCH=$(CURDIR)/$(BENCH) scripts/random_start/run.sh $(DFT_BUILD)/random_start \
+	  $(RTL_FILES) $(CROSSING_CHECK) 2>&1 | tee $(DFT_BUILD)/random_start.log
 
 # A header beat withdrawn after its waiting cycle, some cycles after reset,
 # must fire the decoder's protocol assertion, and the same stimulus without
@@ -517,6 +507,76 @@ check-random-start-bad:
 	grep "Assertion failed" $(ASSERT_BAD)/withdrawn.log
 	grep -q "decoder: a waiting beat was withdrawn before its handshake" $(ASSERT_BAD)/withdrawn.log
 	@echo "the decoder's assertion fired on the withdrawn beat"
+
+# The clear bit's assertion must fire when the bit follows the queued clear
+# while a request is in flight.
+CLEAR_BAD := $(DFT_BUILD)/clear_moves
+
+check-clear-assert-bad: bench-sources
+	rm -rf $(CLEAR_BAD)
+	mkdir -p $(CLEAR_BAD)/src
+	cp --parents $(RTL_FILES) $(CLEAR_BAD)/src
+	patch -s -p1 -d $(CLEAR_BAD)/src < tests/cases/clear_moves.patch
+	if RANDOM_START_SEEDS=1 RANDOM_START_TESTS=snapclr RANDOM_START_BENCH=$(CURDIR)/$(BENCH) \
+	  scripts/random_start/run.sh $(CLEAR_BAD)/sim $(addprefix $(CLEAR_BAD)/src/,$(RTL_FILES)) > $(CLEAR_BAD)/check.log 2>&1; then \
+	  cat $(CLEAR_BAD)/check.log; echo "the bench passed a clear bit that moves in flight"; exit 1; \
+	fi
+	grep -q "the snapshot clear bit moved while a request is in flight" $(CLEAR_BAD)/sim/snapclr_seed1.log
+	@echo "the clear bit's assertion fired on the moving bit"
+
+# The release 1.2 register module shows busy and pending beside
+# compute_reset, loses a START whose request had risen when hresetn cuts it,
+# and changes its start command and status word under a cut request.
+REGS_BAD := $(DFT_BUILD)/regs_release_1_2
+
+check-regs-bad: bench-sources
+	rm -rf $(REGS_BAD)
+	mkdir -p $(REGS_BAD)/src
+	cp --parents $(RTL_FILES) $(REGS_BAD)/src
+	patch -s -p1 -d $(REGS_BAD)/src < tests/cases/regs_release_1_2.patch
+	if RANDOM_START_SEEDS=1 RANDOM_START_TESTS="status_reset start_cut word_cut" RANDOM_START_BENCH=$(CURDIR)/$(BENCH) \
+	  scripts/random_start/run.sh $(REGS_BAD)/sim $(addprefix $(REGS_BAD)/src/,$(RTL_FILES)) $(CROSSING_CHECK) \
+	  > $(REGS_BAD)/check.log 2>&1; then \
+	  cat $(REGS_BAD)/check.log; echo "the bench passed the release 1.2 register module"; exit 1; \
+	fi
+	grep -m1 "reads 00000087 in compute reset" $(REGS_BAD)/sim/status_reset_seed1.log
+	grep -m1 "0 of 42 beats left" $(REGS_BAD)/sim/start_cut_seed1.log
+	grep -m1 "registers: start command moved" $(REGS_BAD)/sim/start_cut_seed1.log
+	grep -m1 "registers: status word .* taken, .* offered" $(REGS_BAD)/sim/word_cut_seed1.log
+	@echo "the bench rejected the release 1.2 register module"
+
+# SATURATION HARNESS
+# No bench run reaches 2^32 records, so a harness of the register module
+# loads its counters next to the limit.
+SATURATION := $(DFT_BUILD)/saturation
+
+.PHONY: check-saturation check-saturation-bad
+
+check-saturation:
+	rm -rf $(SATURATION)
+	mkdir -p $(SATURATION)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module saturation_harness --Mdir $(SATURATION) -o harness \
+	  rtl/rpu_sync.sv rtl/rpu_ahb_regs.sv tests/cases/saturation_harness.sv \
+	  > $(SATURATION)/build.log 2>&1 || { tail -20 $(SATURATION)/build.log; exit 1; }
+	$(SATURATION)/harness 2>&1 | tee $(SATURATION)/run.log
+	grep -q "^SATURATION PASS" $(SATURATION)/run.log
+
+# A module whose SNAPCLR never clears the counters must fail.
+check-saturation-bad:
+	rm -rf $(SATURATION)-bad
+	mkdir -p $(SATURATION)-bad/src
+	cp --parents rtl/rpu_sync.sv rtl/rpu_ahb_regs.sv $(SATURATION)-bad/src
+	patch -s -p1 -d $(SATURATION)-bad/src < tests/cases/saturation_without_clear.patch
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module saturation_harness --Mdir $(SATURATION)-bad -o harness \
+	  $(SATURATION)-bad/src/rtl/rpu_sync.sv $(SATURATION)-bad/src/rtl/rpu_ahb_regs.sv \
+	  tests/cases/saturation_harness.sv > $(SATURATION)-bad/build.log 2>&1
+	if $(SATURATION)-bad/harness > $(SATURATION)-bad/run.log 2>&1; then \
+	  cat $(SATURATION)-bad/run.log; echo "the harness passed a module without the clear"; exit 1; \
+	fi
+	grep "^SATURATION FAIL" $(SATURATION)-bad/run.log
+	@echo "the saturation harness rejected the module without the clear"
 
 # SCAN SHIFT SIMULATION
 SCAN_SIM_STAGE ?= 6_final
@@ -638,4 +698,3 @@ report-hold-census-bad:
 	grep "^FAIL  census did not complete" $(basename $(abspath $(CENSUS_REPORT)))_missing.txt
 	@echo "the census rejected both bad inputs"
 
-include eco/eco.mk

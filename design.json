@@ -49,7 +49,7 @@
   "bench": {
     "top": "giraffa_rpu_tb",
     "files": [
-      "tb/giraffa_rpu_tb.sv"
+      "build/bench/tb/giraffa_rpu_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -60,14 +60,15 @@
       "+test=workload",
       "+test=backpressure",
       "+test=lazy_ready",
-      "+test=reset_compute",
+      "+test=reset_compute,status_reset,word_cut",
       "+test=reset_compute_bp",
-      "+test=reset_fabric",
+      "+test=reset_fabric,start_cut",
       "+test=status_poll",
       "+test=order",
       "+test=corners",
       "+test=ahb",
-      "+test=packets"
+      "+test=packets",
+      "+test=snapclr"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,35 +62,40 @@ reason = "the compute side's registered reset state crosses into a two-flop rpu_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.command_q"]
-reason = "the start command is held while the start request is high and is taken on the rising edge of the synchronized request"
+reason = "the start command has no reset and changes only at a launch, when the start request and its synchronized acknowledge are both low, and the compute side takes it on the rising edge of the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.word_hold_q"]
-reason = "the status word is held while the word request is high and is taken on the rising edge of the synchronized request"
+reason = "the status word has no reset and loads only while the handshakes are out of reset and the word request and its synchronized acknowledge are both low, so it holds through a compute reset that cuts a request, and the fabric side takes it on the rising edge of the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.hold_records_q", "u_ahb_regs.hold_conflicts_q", "u_ahb_regs.hold_saturated_q", "u_ahb_regs.hold_depth_q"]
 reason = "the counter snapshot is held from the snapshot request until the fabric side has taken it on the synchronized acknowledge"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.snap_clear_q"]
+reason = "the snapshot clear bit has no reset and changes only when a request is raised, after the acknowledge of the last one has fallen, and the compute side samples it on the rising edge of the synchronized request"
+
 # HAND-OFF VIEWS
 # The abstract and the timing models are committed (make views-commit) and
 # must equal the ones that make views has just built.
 [[rebuilt]]
-committed = "views/release_1.1/giraffa_rpu.lef"
+committed = "views/giraffa_rpu.lef"
 built = "build/views/giraffa_rpu.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/giraffa_rpu_slow.lib"
+committed = "views/giraffa_rpu_slow.lib"
 built = "build/views/giraffa_rpu_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_1.1/giraffa_rpu_typical.lib"
+committed = "views/giraffa_rpu_typical.lib"
 built = "build/views/giraffa_rpu_typical.lib"
 
 [[rebuilt]]
-committed = "views/release_1.1/giraffa_rpu_fast.lib"
+committed = "views/giraffa_rpu_fast.lib"
 built = "build/views/giraffa_rpu_fast.lib"
 
 # FAULTS IN THE PROJECT'S OWN CHECKS
@@ -125,4 +130,11 @@ build = "openroad -exit -no_splash -no_init -threads 1 tests/faults/scan_broken_
 command = "make check-scan-sim"
 says = "FAIL  chain  5 "
 needs = ["build/flow/results/asap7/giraffa_rpu/base/6_final.odb", "build/flow/results/asap7/giraffa_rpu/base/4_scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "saturation_without_clear"
+build = "patch -s -p1 < tests/cases/saturation_without_clear.patch"
+command = "make check-saturation"
+says = "SATURATION FAIL"
 release = true

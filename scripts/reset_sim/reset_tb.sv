@@ -6,7 +6,7 @@ module reset_tb;
   localparam int SCAN_CHAINS = 12;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
-  logic [31:0] id_value = 32'h52505531;  // +id=HEX for another release
+  logic [31:0] id_value = 32'h52505532;  // +id=HEX for another release
   localparam int REPORT_LIMIT = 12;
 
   // CLOCKS

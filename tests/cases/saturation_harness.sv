@@ -1,5 +1,5 @@
 // Counter saturation and the restart after SNAPCLR, on rpu_ahb_regs with its counters loaded near the limit.
-module eco_saturation_harness;
+module saturation_harness;
 
   localparam logic [11:0] ADDR_SNAPSHOT = 12'h00C;
   localparam logic [11:0] ADDR_RECORDS = 12'h010;
