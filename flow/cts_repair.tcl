@@ -101,10 +101,15 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)
 estimate_parasitics -placement
 
-# SCAN ENABLE TREE
+# SCAN ENABLE TREE AND FANOUT
 # Placement ran with scan_en held at 0, so its 8,227 loads are still on one
 # net. It is buffered here on placement parasitics. Left to the repair at
 # global route, the same step had not finished after 25 minutes.
+# Dense nets of 50 to 96 loads, routed on the lower metals, were extracted at
+# up to three times their estimated slew (330 ps at FF against the limit of
+# 320 ps), while no net of 40 loads or fewer passed 280 ps, so nets above 40
+# loads are split here too.
+set_max_fanout 40 [current_design]
 repair_design -verbose
 
 # PORT BUFFERS
@@ -257,8 +262,23 @@ report_clock_latency -include_internal_latency -digits 1
 report_slack "After the tree"
 
 # SETUP, THEN HOLD
+# A scan_in link runs from its port buffer at the west edge to a chain head
+# that can lie far inside the block. One such link was extracted 38 ps short
+# of its estimated hold slack, against the 15 ps margin, so these ports are
+# repaired with their minimum input delay 40 ps early, and the constraints are
+# read again after the repair.
+set compute [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+set scan_compute [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set scan_fabric [get_ports {scan_in[0]}]
+set_input_delay {*}$compute -min -40 $scan_compute
+set_input_delay {*}$fabric -min -40 $scan_fabric
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+read_sdc $::env(FLOW_CONSTRAINTS)
 
 # LEGALIZE
 detailed_placement
