@@ -110,9 +110,11 @@ Every crossing is one of three kinds, all inside ``u_ahb_regs``:
   also enters an ``rpu_sync``, so the fabric side can refuse starts while the
   compute side is in reset.
 - A word that its sender holds constant while a synchronized request is in flight.
-  These are the start command, the status word and the counter snapshot, and from
-  release 1.2 the snapshot's clear bit, which the compute side samples on the rising
-  edge of the synchronized snapshot request.
+  These are the start command, the status word, the counter snapshot and the
+  snapshot's clear bit, which the compute side samples on the rising edge of the
+  synchronized snapshot request. A reset of the sending side can cut a request
+  short, so none of these words is reset, and the status word also holds through
+  the compute reset.
 
 The sign-off configuration lists each of them with its scheme.
 

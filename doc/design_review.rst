@@ -7,8 +7,7 @@ of the plan added R13 to R17, and R18 records the schedule change after the
 first synthesis. Rows R1 to R17 were fixed in the plan or the specification
 before the RTL was written, except R10, which needs no change, and R18 was
 fixed in the specification before the RTL was changed to it. The
-last column names the testbench run (``tb/giraffa_rpu_tb.sv``, by its
-``+test=`` plusarg) or the flow run that shows the fix. Test outcomes are kept in
+last column names the testbench run (by its ``+test=`` plusarg) or the flow run that shows the fix. Test outcomes are kept in
 ``runs/`` and the README, not here.
 
 .. list-table::
@@ -152,10 +151,9 @@ before its RTL patch by a reader who had no part in it and had only the
 requirements, the specification and the changed interface text. The reader
 worked the overlap, reset and same-cycle cases through the text and found the
 faults below. Each was fixed in the interface text before the patch was
-written, and E8 also in the design. The last column names the check of the
-patched testbench (``eco/tb.patch``, run ``snapclr``), the saturation harness
-(``tests/cases/eco_saturation_harness.sv``) or the sign-off check that covers
-it. Cases that held are not listed.
+written, and E8 also in the design. The last column names the testbench run
+``snapclr``, the saturation harness (``tests/cases/saturation_harness.sv``) or
+the sign-off check that covers it. Cases that held are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +221,7 @@ it. Cases that held are not listed.
      - low
      - Added to both, and to the sign-off configuration as a held word
        qualified by the snapshot request.
-     - ``signoff`` crossings check on the ECO level
+     - ``signoff`` crossings check
    * - E8
      - After a fabric reset the fabric side could raise a new request while the
        acknowledge of a request cut by the reset was still on its way, and take

@@ -85,11 +85,13 @@ route from the global-route stage.
 Functional ECO of release 1.2
 -----------------------------
 
-Release 1.2 adds SNAPCLR (*Giraffa-RPU interface*, section Counters and
-snapshot) to the frozen design as a change of the release 1.1 database. ``rtl/``,
-``tb/`` and the flow above stay as release 1.1 has them, so make still builds that
-database, and ``eco/eco.mk`` adds the ECO level ``giraffa_rpu_eco1`` on top of it
-(``FLOW_VARIANT`` eco1):
+Release 1.2 added SNAPCLR (*Giraffa-RPU interface*, section Counters and
+snapshot) to the frozen design as a change of the release 1.1 database. From
+release 1.3 the RTL carries SNAPCLR and the block is laid out from it by the
+flow above, so the ECO is no longer part of the build or of CI. Its scripts and
+patches stay in ``eco/`` and run at commit 6865c28, where ``rtl/``, ``tb/`` and
+the flow are those of release 1.1 and the Makefile includes ``eco/eco.mk``,
+which adds the ECO level ``giraffa_rpu_eco1`` (``FLOW_VARIANT`` eco1):
 
 ==================  ==========================================================
 Target              What it does

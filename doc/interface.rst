@@ -47,6 +47,9 @@ Port               Dir    Width  Clock   Meaning
 ``scan_out``       out    12     chain   chain outputs, low while ``scan_en`` is low     
 =================  =====  =====  ======  =============================================
 
+The bounds and reset rules of this note are given for ``clk`` at 1.0 GHz and ``hclk`` at
+400 MHz, and are not promised at other frequencies.
+
 Both streams follow AXI4-Stream. ``s_axis_tkeep``, ``tstrb``, ``tid``, ``tdest`` and
 ``tuser`` are not present. Once ``s_axis_tvalid`` is high, the sender must hold the beat
 until its handshake, and the block relies on this. It decodes a header, and the
@@ -147,8 +150,8 @@ Counts and short packets
 * A pose whose beat B is missing (``s_axis_tlast`` on beat A) is not written.
 * An observation count above 256 is taken as 256. Pose and landmark indices wrap at
   128 and 512.
-* An observation packet that writes no entry leaves its buffer empty, and a start
-  waiting on it is used up without a record.
+* An observation packet that writes no entry leaves its buffer empty. A start waiting
+  on it is used up without a record, and last_records is left unchanged.
 
 Input rate
 ~~~~~~~~~~
@@ -157,9 +160,13 @@ Input rate
 still low and raises it in the next cycle when the packet may go ahead, so every packet
 costs one extra cycle at its header. Pose payload and dropped packets are taken at one
 beat a cycle. Landmark and observation payload is taken at one beat every two cycles,
-because each beat writes two entries through the single port of a memory. A 256-entry
-observation packet therefore takes 258 cycles at an always-valid sender, well inside the
-1,280 cycles that a batch of 256 records takes to run.
+because each beat writes two entries through the single port of a memory. These rates
+are exact: a header is taken in the cycle after it is first offered when its packet may
+go ahead, a pose or dropped beat in the cycle in which it is offered, and a landmark or
+observation beat in the cycle after it is first offered and no sooner than two cycles
+after the previous beat. A 256-entry observation packet therefore takes 258 cycles at an
+always-valid sender, well inside the 1,280 cycles that a batch of 256 records takes to
+run.
 
 Batches
 -------
@@ -176,7 +183,8 @@ loading     an observation packet for the buffer is being taken
 loaded      holds a complete batch that has not been run
 armed       a start is waiting for a new observation packet for the buffer
 started     a start is held for the buffer's current or incoming contents
-running     the sequencer has taken the batch, and its last record has not left
+running     the sequencer has taken the batch (in the issue cycle of its first record),
+            and its last record has not left
 ==========  ==================================================================
 
 A start for a buffer that is loading or loaded makes it started at once. A start for a
@@ -245,7 +253,7 @@ Counter increment in the cycle of a snapshot    The copy holds the value before 
                                                 cycle, and the event shows in the next
                                                 snapshot. After SNAPCLR the counter
                                                 restarts at that increment.
-SNAPSHOT or SNAPCLR while a snapshot request   The request in flight completes, then
+SNAPSHOT or SNAPCLR while a snapshot request    The request in flight completes, then
 is in flight                                    one more follows (see Requests).
 AHB access while the compute domain is in       Taken as usual (see resets).
 reset
@@ -321,8 +329,9 @@ Measured figures
 
 The sequencer issues a record by reading its observation, and the issue cycle I of a
 record is that read's cycle. Its phase counter runs while any record is in flight and
-rests when the output is empty, and frozen cycles are not counted. I is found at the
-ports as follows:
+rests when the output is empty, and frozen cycles are not counted. A record is in
+flight up to and including the handshake cycle of its beat 2. I is found at the ports
+as follows:
 
 * A batch whose start took effect before the handshake of its ``tlast`` beat (cycle T)
   becomes runnable in T + 1. If no record is in flight, its first record issues at
@@ -374,8 +383,10 @@ Offset   Name         Access  Contents
                               the counters. Reads 0.
 =======  ===========  ======  ==========================================================
 
-Release 1.1 and earlier read ID as 0x52505531 ("RPU1") and have no SNAPCLR, so a driver
-tells the releases apart by ID before it uses SNAPCLR.
+Release 1.1 and earlier read ID as 0x52505531 ("RPU1"), have no SNAPCLR and no hold-off
+after a fabric reset, and restart a snapshot written while one is under way, so its copy
+is taken after the last write. A driver tells the releases apart by ID before it uses
+SNAPCLR.
 
 Access rules:
 
@@ -396,11 +407,14 @@ STATUS
 Bits     Field           Meaning
 =======  ==============  ==============================================================
 0        busy            a start is pending, or a batch is armed, started or running
-1        pending0        a start of buffer 0 is not yet acknowledged by the compute side
+1        pending0        a start of buffer 0 is not yet acknowledged by the compute side,
+                         and reads 0 within 12 ``hclk`` plus 16 ``clk`` cycles of the end
+                         of the START's data phase
 2        pending1        the same for buffer 1
 3        running0        the batch in buffer 0 runs
 4        running1        the batch in buffer 1 runs
-5        loaded0         buffer 0 holds a complete batch that has not been run
+5        loaded0         buffer 0 holds a complete batch that the sequencer has not
+                         taken, started or not
 6        loaded1         the same for buffer 1
 7        compute_reset   the compute domain is in reset
 8        refused         a start was refused or dropped by a compute reset (W1C)
@@ -410,11 +424,11 @@ Bits     Field           Meaning
 
 Software starts a batch by writing START and then polls busy. From the data phase
 after the START write, busy reads 1 until the last beat of that batch's last record has
-left ``m_axis``, and when busy reads 0 all other fields of STATUS are up to date, with
-last_records counting that batch. Bits 3 to 6 and 16 to 31 follow the compute domain
-within 12 ``hclk`` cycles plus 12 ``clk`` cycles. Bits 0 and 7 follow it within
-4 ``hclk`` cycles, except that busy stays high until bits 3 to 6 and 16 to 31 have been
-refreshed.
+left ``m_axis``, and when busy reads 0 all other fields of STATUS are up to date (after a
+fabric reset, once bits 3 to 6 and 16 to 31 have been refreshed), with last_records
+counting that batch. Bits 3 to 6 and 16 to 31 follow the compute domain within
+12 ``hclk`` cycles plus 12 ``clk`` cycles. Bits 0 and 7 follow it within 4 ``hclk``
+cycles, except that busy stays high until bits 3 to 6 and 16 to 31 have been refreshed.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -502,9 +516,10 @@ A SNAPSHOT or SNAPCLR written while ``hresetn`` is low is ignored, like every ot
 transfer. After a fabric reset, bit 0 and the four registers read 0 until the next
 snapshot completes. The fabric side raises no snapshot request at the six ``hclk`` edges
 that follow the first edge at which ``hresetn`` is sampled high, so that the acknowledge
-of a request cut by the reset has reached it and fallen first. The bounds above then
-count from the seventh of those edges. A write in the first cycle after either reset
-ends is taken as usual, and its copy edge comes after it.
+of a request cut by the reset has reached it and fallen first. A write during these six
+edges joins the request that waits for them, as a queued request does. The bounds above
+then count from the seventh of those edges. A write in the first cycle after either
+reset ends is taken as usual, and its copy edge comes after it.
 
 CONFLICTS counts records whose anchor and target pose IDs differ and have the same
 bit 0, so both pose reads of the record go to one bank. These pairs are read at fixed
@@ -524,12 +539,21 @@ testbench can check the following.
   the synchronized request level. The fabric side then lowers the request and waits for
   the acknowledge to fall before the next request. STARTs written while a request is in
   flight are queued by buffer. A START for a buffer whose pending bit is set is merged
-  with the pending start, so back-to-back STARTs of one buffer give one start.
+  with the pending start, so back-to-back STARTs of one buffer give one start. The
+  command word has no reset and changes only when a request is raised, after the
+  acknowledge of the last one has fallen, so a fabric reset never moves it while the
+  compute side may sample it. With no
+  start request in flight, the request rises at the ``hclk`` edge after the one that ends
+  the START's data phase, and the start acts in the ``clk`` domain within 2 ``hclk`` plus
+  4 ``clk`` cycles of the end of that data phase, or within 12 ``hclk`` plus 12 ``clk``
+  cycles behind a request in flight.
 * Busy. The compute side raises its busy level one ``clk`` cycle before it raises the
   acknowledge, and busy covers every start that has been acknowledged and not yet run
   out. Pending bits on the fabric side cover the time before the acknowledge.
 * Status. The compute side sends bits 3 to 6 and 16 to 31, with its busy level, as one
-  word held under a four-phase handshake, and refreshes it without pause.
+  word held under a four-phase handshake, and refreshes it without pause. The word
+  holds through a compute reset and is loaded again only after it, so a request that
+  the reset cuts short never carries a changing word.
 * Snapshot. The fabric side raises a request with a clear bit, the compute side copies
   the counters at the edge at which it sees the request rise, clears them there if the
   clear bit is set, and acknowledges, and the fabric side copies the held words. The
@@ -548,13 +572,15 @@ Compute reset
 ~~~~~~~~~~~~~
 
 ``rst_n`` is registered at entry and fanned out to the compute domain through a
-pipelined tree of three stages.
+pipelined tree of three stages. Once the block has been reset, ``rst_n`` sampled low at
+a single ``clk`` edge acts in full.
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first cycle after an edge at
   which ``rst_n`` is sampled low. After ``rst_n`` is first sampled high at edge R, they
   stay low until edge R + 4 and may be high after it, so the first handshake after the
-  reset can take place at edge R + 5. A beat offered in the first cycle after reset
-  waits for ``s_axis_tready``.
+  reset can take place at edge R + 5, and a header that waits from edge R + 4 or earlier
+  is taken there when its packet may go ahead. A beat offered in the first cycle after
+  reset waits for ``s_axis_tready``.
 * A packet cut by the reset is lost, and the sender must start again with a header.
   A record cut by the reset is lost.
 * Every batch state, counter and table control state is cleared. Both buffers are
@@ -565,14 +591,15 @@ pipelined tree of three stages.
   START write is refused and sets STATUS.refused, and a start that had not been
   acknowledged is dropped and sets STATUS.refused too. A request already high when the
   compute side leaves reset is ignored, so no start from before the reset runs after it.
-* All registers stay readable. Bits 3 to 6 and 16 to 31 and busy read 0 while
-  compute_reset reads 1. A snapshot waits for the end of the reset.
+* All registers stay readable. Busy, the pending bits, bits 3 to 6 and bits 16 to 31
+  read 0 while compute_reset reads 1. A snapshot waits for the end of the reset.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``hresetn`` drives the fabric-side registers directly, so a transfer in the first cycle
-after ``hresetn`` is sampled high is taken.
+after ``hresetn`` is sampled high is taken. A transfer may start in that cycle, not
+before.
 
 * While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low,
   ``ahb_hrdata`` is 0 and transfers are ignored.
@@ -582,4 +609,5 @@ after ``hresetn`` is sampled high is taken.
 * The compute side carries on. Started and running batches finish, records keep leaving
   and the counters keep counting. Its handshakes return to idle.
 * A START written shortly before ``hresetn`` takes effect at most once: it runs if its
-  request had already risen at the compute side, and is lost otherwise.
+  request was raised at an ``hclk`` edge before the one at which ``hresetn`` is sampled
+  low, and is lost otherwise.

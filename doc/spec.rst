@@ -338,7 +338,8 @@ A batch becomes runnable in the cycle after both its start has reached the
 ``clk`` domain and the tlast beat of its observation packet has been accepted. The
 sequencer issues one record every six cycles while a batch is runnable. Its phase
 counter runs while any record is in flight and rests at 0 when the pipeline is
-empty. A record issued from an empty pipeline therefore reads its observation in
+empty. A record is in flight up to and including the handshake cycle of its
+beat 2. A record issued from an empty pipeline therefore reads its observation in
 the cycle after its batch became runnable, which is two cycles after the tlast
 handshake when the start came first. The first record of the next runnable batch
 issues six cycles after the current batch's last record, so a batch boundary costs
@@ -411,13 +412,14 @@ Clock      Port   func      shift     Setup uncertainty     Hold uncertainty
 The two clocks are asynchronous. Every crossing goes through a two-flop
 ``rpu_sync`` and is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 with ``set_false_path -hold`` (``constraints.rst``). A start crosses from ``hclk``
-to ``clk`` as a four-phase request and acknowledge with its command word held, and
-the ``clk`` side acts only on a rising synchronized request, with its copy of the
-previous request reset to 1. Busy crosses as its own level, set one ``clk`` cycle
-before the acknowledge. The other status bits cross as a held word that a
-four-phase handshake refreshes all the time, and the counters through a snapshot
-request and acknowledge. From release 1.2 the request carries a clear bit that
-is held with it from the edge at which it is raised until the next request.
+to ``clk`` as a four-phase request and acknowledge with its command word held and
+never reset, and the ``clk`` side acts only on a rising synchronized request, with
+its copy of the previous request reset to 1. Busy crosses as its own level, set one
+``clk`` cycle before the acknowledge. The other status bits cross as a held word
+that a four-phase handshake refreshes all the time and that holds through a
+compute reset, and the counters through a snapshot request and acknowledge. The
+snapshot request carries a clear bit that is held with it from the edge at which
+it is raised until the next request.
 
 Both resets are synchronous and active low, and each may be asserted alone.
 
