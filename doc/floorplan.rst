@@ -41,6 +41,12 @@ Utilization at the floorplan       45.9%
 Die, 1.08 um margin                411.21 x 83.97 um (34,529 um2)
 =================================  ===============================
 
+The outline then joined the limits, so it is held at these 303 rows
+(``OUTLINE_ROWS`` in ``flow/floorplan.mk``) and a later netlist keeps the footprint
+and the pins. The netlist of release 1.3 (9,526.6 um2 of cells) fills 46.16% of that
+core at the floorplan, within the floorplan check's 0.5% of the 46% target. Sized
+afresh it would have taken 304 rows.
+
 The plan estimated 8,200 um2 of cells and a 392 x 78 um core. The frozen
 netlist has 74,754 cells and 8,232 flops, so the strip came out 4% longer
 and 5% taller than planned. The floorplan check reads 45.92% on

@@ -4,6 +4,10 @@ export REMOVE_ABC_BUFFERS  = 1
 export OUTLINE_UTILIZATION = 0.46
 export OUTLINE_ASPECT      = 5
 export OUTLINE_MARGIN      = 1.08
+# The outline of the RTL freeze (303 rows, a 409.05 x 81.81 um core) is kept,
+# so that a later netlist keeps the footprint and the pins. Sized afresh, the
+# netlist of release 1.3 took 304 rows and a 34,754 um2 die.
+export OUTLINE_ROWS        = 303
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 
 # SCAN FLOPS AND PINS

@@ -42,6 +42,9 @@ foreach lib [$db getLibs] {
 set row_height [expr { double([$site getHeight]) / $dbu }]
 set core_target [expr { ($cell_area + $macro_area) / $utilization }]
 set rows [expr { round(sqrt($core_target / $aspect) / $row_height) }]
+if { [info exists ::env(OUTLINE_ROWS)] && $::env(OUTLINE_ROWS) ne "" } {
+  set rows $::env(OUTLINE_ROWS)
+}
 set core_height [expr { $rows * $row_height }]
 set core_width [expr { $aspect * $core_height }]
 
