@@ -193,6 +193,45 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 75,247 placed, 520 added, 413 removed
+   * - ``release_1.3.rst``, run 1
+     - release 1.3 RTL (22a11df), 304 rows
+     - sign-off groups: FAIL electrical (23 pins over the 320 ps slew limit at FF)
+       and slack (hold -3.3 ps at FF, ``scan_in[3]``)
+     - +14.4
+     - 0
+     - -3.3 ps at FF
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 76,118 placed, 10,287.8 um2
+   * - ``release_1.3.rst``, run 2
+     - tree-stage fanout and scan_in hold repair (9094926), 304 rows
+     - sign-off groups: slack, electrical, clocks, ir, power pass; goals FAIL (die
+       34,754 um2)
+     - +12.1
+     - 0
+     - +4.8 ps at FF
+     - 0
+     - not run
+     - 76,368 placed, 10,285.2 um2
+   * - ``release_1.3.rst``, run 3
+     - outline held at 303 rows (4fecfce)
+     - global route stopped: DPL-0036 on two wire buffers after the slew repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not counted
+   * - ``release_1.3.rst``, record run
+     - legalizer reach at global route (7b59553), 303 rows
+     - signoff --record: SIGNOFF OPEN (28 passed; electrical open on 2 slew pins,
+       343.8 ps against 320 at SS); every project check passed
+     - +14.6
+     - 0
+     - +0.05 ps at FF (SRAM pin, estimate), +10.8 on registers
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 76,443 placed, 10,286.7 um2
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is
