@@ -22,27 +22,29 @@ check and the chain view read that file.
 ======================  ========  ======  =============
 Chain                   Clock     Length  End to end
 ======================  ========  ======  =============
-0                       ``hclk``  183     inverting
+0                       ``hclk``  189     inverting
 1, 4, 8                 ``clk``   731     inverting
 2, 3, 5 to 7, 9 to 11   ``clk``   732     not inverting
 ======================  ========  ======  =============
 
-The lengths are those of ``4_scan_chains.txt`` (8,232 scan flops in all); they
-are the same as at placement. Chain 0 holds every ``hclk`` flop, and the ``clk``
-flops are cut into eleven slices of equal length, one a chain, so every chain
-stays well under the limit of about 1,000 flops. A flop's clock is found by
-tracing its clock pin back through buffers and clock gates to the port. The
-first stage of an ``rpu_sync`` is moved away from the end of its chain, so that
-no chain ends on a flop that takes data from the other clock.
+The lengths are those of ``4_scan_chains.txt`` in the release 1.3 run (8,238
+scan flops in all); they are the same as at placement. Chain 0 holds every
+``hclk`` flop, and the ``clk`` flops are cut into eleven slices of equal length,
+one a chain, so every chain stays well under the limit of about 1,000 flops. A
+flop's clock is found by tracing its clock pin back through buffers and clock
+gates to the port. The first stage of an ``rpu_sync`` is moved away from the end
+of its chain, so that no chain ends on a flop that takes data from the other
+clock.
 
-Release 1.2 (level ``giraffa_rpu_eco1``, ``doc/flow.rst``, Functional ECO of
-release 1.2) adds six ``hclk`` flops of the snapshot clear to chain 0, which then
-has 189 flops and still inverts. Each new flop follows a register of
-``u_ahb_regs`` on the same leaf buffer: ``clear_write_q`` follows
-``snap_valid_q``, ``settle_q[0]`` to ``settle_q[2]`` follow ``snap_want_q``, and
-``snap_clear_q`` and ``want_clear_q`` follow ``snap_req_q``. The ``clk`` chains are unchanged, so they stay within one
-flop of each other. ``4_scan_chains.txt`` of the variant gives the order, and the
-scan view, the floorplan check and the scan-shift simulation of that level read it.
+The six ``hclk`` flops of the snapshot clear stand in the RTL from release 1.3,
+so chain 0 holds them from the first stitch on. Release 1.2 (level
+``giraffa_rpu_eco1``, *Implementation flow*, Functional ECO of release 1.2) had
+added them by ECO to chain 0 of release 1.1, which then had 189 flops and still
+inverted. There each new flop followed a register of ``u_ahb_regs`` on the same
+leaf buffer (``clear_write_q`` after ``snap_valid_q``, ``settle_q[0]`` to
+``settle_q[2]`` after ``snap_want_q``, ``snap_clear_q`` and ``want_clear_q``
+after ``snap_req_q``), and the ``clk`` chains were left as they were.
+``4_scan_chains.txt`` of that variant gives its order.
 
 Order by clock leaf
 ~~~~~~~~~~~~~~~~~~~
@@ -66,7 +68,10 @@ into eleven equal slices as before. Each chain keeps its ``scan_in`` net (the
 port or its buffer) and its ``scan_out`` gate, and the buffers that the
 placement repair had put on old links and that now drive nothing are removed.
 A link then crosses leaves only where the walk passes from one group to the
-next: 372 links, one fewer than the 373 leaf buffers.
+next. On the release 1.3 layout 366 of the 8,226 links cross leaves between its
+368 leaf buffers, against 4,903 after the stitch at placement (``FLW-0990`` and
+``FLW-0998`` in the tree stage's log). Release 1.1 had 372 such links for 373
+leaf buffers.
 
 In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Every SDFH then takes
 SI, and the five clock gates (sequencer, operands, array, reduction, packer) are
@@ -78,9 +83,11 @@ Inversion and lockup latches
 SDFH has only an inverted output, and the stitch connects each QN straight to the
 next SI. Every stage therefore inverts, and a chain inverts end to end when its
 length plus the inverters on its links is odd. The final database has no
-inverter on any link, so the parity follows the length (table above). Buffers and
-hold cells that later steps put on a link change nothing, and an inverter there
-is counted by the shift simulation.
+inverter on any link, so the parity follows the length (table above). On the
+release 1.3 run this was read from the chain view, in which the SI polarity
+alternates from each flop to the next in every chain. Buffers and hold cells
+that later steps put on a link change nothing, and an inverter there is counted
+by the shift simulation.
 
 Scan outputs
 ------------
@@ -161,25 +168,25 @@ From the first release to the end, ``s_axis_tready``, ``m_axis_tvalid``,
 ``m_axis_tlast`` and ``scan_out`` are sampled at every falling edge of ``clk``,
 and ``ahb_hreadyout`` and ``ahb_hresp`` at every falling edge of ``hclk``.
 ``ahb_hrdata`` is sampled in the data phase of every read. Any unknown bit fails
-the run, as does an ID other than the level's (0x52505531 for release 1.1, or
-0x52505532 for release 1.2, given by ``+id=``) or an assertion of the RTL. The run
-ends in ``RESET SIM PASS``, and exits non-zero on a failure or when Icarus cannot
-compile or run the design.
+the run, as does an ID other than 0x52505532 (releases 1.2 and 1.3; ``+id=``
+gives another, such as 0x52505531 for release 1.1) or an assertion of the RTL.
+The run ends in ``RESET SIM PASS``, and exits non-zero on a failure or when
+Icarus cannot compile or run the design.
 
 Results
 -------
 
-Both checks ran in the release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``).
+Both checks ran in the release 1.3 run (*Release 1.3*,
+``runs/release_1.3.rst``).
 
-Scan shift simulation on ``6_final.odb`` of variant ``base`` (75,140 cells and
-6 macros in the netlist), with 2 threads:
+Scan shift simulation on ``6_final.odb`` of variant ``base``:
 
 ==================  ==============================================================
 Item                Result
 ==================  ==============================================================
 Trace               12 chains, every link as in ``4_scan_chains.txt``, no inverter
                     on any link
-Shift               12 of 12 chains pass, 764 bits each at a latency of 183, 731
+Shift               12 of 12 chains pass, 764 bits each at a latency of 189, 731
                     or 732 cycles
 ==================  ==============================================================
 
@@ -193,9 +200,10 @@ The log ends with::
 
 ``make check-scan-sim-bad`` sources ``tests/cases/scan_sim_broken_link.tcl`` into
 the netlist step. It connects the SI of the 301st flop of chain 5 to the SI net of
-the 300th, so the chain skips one stage. On the final database of the same layout
-(``make signoff SIGNOFF_ARGS=--record`` on e978979, *Scan chains by clock leaf*,
-``runs/backend/06_chains_by_leaf.rst``) it gave (1 min 23 s)::
+the 300th, so the chain skips one stage. On the final database of the
+release 1.1 layout (``make signoff SIGNOFF_ARGS=--record`` on e978979, *Scan
+chains by clock leaf*, ``runs/backend/06_chains_by_leaf.rst``) it gave
+(1 min 23 s)::
 
     TRACE chain 5: SI of u_reduce.term\[0\].value_q\[17\]$_DFFE_PP_ comes from u_reduce.term\[0\].value_q\[5\]$_DFFE_PP_, not u_reduce.term\[0\].value_q\[9\]$_DFFE_PP_
     FAIL  chain  5   732 flops, 17 of 764 bits wrong, trace faults, the pattern leaves at latency 731    , inverted
@@ -203,9 +211,10 @@ the 300th, so the chain skips one stage. On the final database of the same layou
 
 and the other eleven chains pass.
 
-The reset simulation of the frozen RTL passed with 1,867 samples and 9 register
-reads, none unknown. STATUS read 0x080 (compute_reset) in the first cycle after
-both resets and around the compute reset, and 0 otherwise. The log gives::
+The reset simulation of the RTL of release 1.3 passed with 1,867 samples and 9
+register reads, none unknown, the same counts as on the frozen RTL of
+release 1.1. STATUS read 0x080 (compute_reset) in the first cycle after both
+resets and around the compute reset, and 0 otherwise. The log gives::
 
     STATUS 00000080 in the first cycle after both resets
     STATUS 00000000 40 hclk cycles after both resets

@@ -24,7 +24,8 @@ Target         ORFS steps                              Our files and what they d
 =============  ======================================  ================================================
 ``synth``      yosys canonicalize, synthesis           ``config.mk``: slang front end, no ABC adder map,
                                                        LVT and SLVT cells, flops mapped to DFFHQN only
-``floorplan``  floorplan, macros, taps, grid           ``floorplan.tcl`` (5:1 core at 46%),
+``floorplan``  floorplan, macros, taps, grid           ``floorplan.tcl`` (5:1 core at 46%, held at
+                                                       the 303 rows of the RTL freeze),
                                                        ``scan_swap.tcl`` (DFFHQN to SDFH), ``pins.tcl``,
                                                        ``macros.tcl``, ``taps.tcl``, ``pdn.tcl``
 ``gplace``     global placement                        ``scan_stitch.tcl``: twelve chains by location,
@@ -37,9 +38,13 @@ Target         ORFS steps                              Our files and what they d
                                                        leaf, ``4_scan_chains.txt``),
                                                        ``cts_repair.tcl`` (SDC read again, port
                                                        buffers, SRAM clock feeds with repeaters,
-                                                       design, setup and hold repair)
+                                                       design repair with nets above 40 loads
+                                                       split, setup and hold repair with the
+                                                       ``scan_in`` hold 40 ps early, then the SDC
+                                                       read again)
 ``grt``        global route and repair                 ``route_margins.tcl`` (setup to 30 ps, slews
-                                                       20% under the limit), ``route_report.tcl``
+                                                       20% under the limit, legalizer reach
+                                                       100 by 40 um), ``route_report.tcl``
 ``route``      detailed route, fill cells              copies the result to ``5_route_pre_eco.odb``
 ``eco``        none of ORFS's                          ``eco.tcl`` chooses threshold-voltage swaps on
                                                        extracted parasitics, ``eco_apply.tcl`` makes
@@ -183,11 +188,11 @@ estimate undercounts those long wires. A margin that covered them everywhere
 would be about twice as large and add buffers on thousands of register
 endpoints; instead the global-route repair, whose estimate follows the routed
 layers, takes them up again (in release 1.0 it added 633 hold buffers, in
-release 1.1 201, the first ones on SRAM ``wd_in`` pins). The drift from the
-global-route estimate was not measured: ``read_guides`` outside the flow does
-not allow parasitics to be estimated from the guides (GRT-0008), so that session
-would have timed the placement estimate again. The margin therefore stays at
-15 ps, derived as above rather than changed.
+release 1.1 201, the first ones on SRAM ``wd_in`` pins, and in release 1.3 398).
+The drift from the global-route estimate was not measured: ``read_guides``
+outside the flow does not allow parasitics to be estimated from the guides
+(GRT-0008), so that session would have timed the placement estimate again. The
+margin therefore stays at 15 ps, derived as above rather than changed.
 
 On the layout of release 1.1, whose chains are stitched by clock leaf, the
 same report on the final database (12,277 endpoints under 40 ps) gave a 0.1%
@@ -196,6 +201,34 @@ lowest drift of -8.4 ps on SI pins (7,792), -12.7 ps on D pins (4,211) and
 margin, while the SRAM pins are again left to the second repair. The lowest
 SI drift there, -22.2 ps, belongs to the worst hold path of that release
 (*Release 1.1*, Worst hold paths).
+
+Release 1.3 adds two settings to the tree stage's repair in
+``flow/cts_repair.tcl``. The first layout of release 1.3 (flow of 22a11df)
+passed the repair on placement parasitics and then missed two sign-off items:
+
+* ``repair_design`` splits every net above 40 loads. On that layout 23 pins of
+  one net of 89 loads, packed into a 25 x 6 um cluster and routed on the lower
+  metals, were extracted at up to 329.7 ps of slew at FF against the 320 ps
+  limit, where the placement estimate gave 110.7 ps. Of the 1,336 nets of
+  20 loads or more, every net above 40 loads reached 190 to 330 ps, and none of
+  40 or fewer passed 277 ps.
+* The ``scan_in`` ports are repaired for hold with their minimum input delay
+  40 ps early, and the SDC is read again after the repair. A ``scan_in`` link
+  runs from its port buffer at the west edge to a chain head that can lie far
+  inside the block. On that layout ``scan_in[3]`` to its chain head
+  ``u_sequencer.x_measured_q[76]`` had -3.3 ps of hold at FF at sign-off against
+  an estimate of +35.0 ps on the final database. The extraction of the flow took
+  28 ps of that (the largest drop of a register pin in
+  ``make report-hold-drift``), and sign-off's port budget 10 ps more, so the
+  15 ps margin does not cover such a link.
+
+On the release 1.3 layout the tree stage's ``repair_design`` found 216 drivers
+above 40 loads, and its hold repair inserted 1,121 hold buffers. The
+global-route repair added 398 more. At sign-off the worst hold from a
+``scan_in`` port was +34.4 ps (``scan_in[5]``, at FF in both modes). Two pins
+were still over the 320 ps slew limit at SS in both modes (``place9772/A`` at
+343.8 ps and ``place9769/A`` at 333.6 ps), so the electrical check stands open
+on this layout.
 
 Hand-off views
 --------------
@@ -207,8 +240,9 @@ finished build. It writes the views from ``6_final.odb`` into ``build/views/``
 ``build/views/logs/``, and ends with ``make views-check``. For release 1.0 it
 took about 20 minutes on 2 threads.
 
-The views, logs and figures quoted below come from the release 1.1 run
-(*Release 1.1*, ``runs/release_1.1.rst``), called this run from here on.
+The views, logs and figures quoted below come from the release 1.3 run, the
+layout built by the flow of 7b59553 (*Release 1.3*, ``runs/release_1.3.rst``),
+called this run from here on.
 
 ==================  =======================================  ===========================  ==============
 View                File in ``build/views/``                 Written by                   Committed
@@ -252,7 +286,8 @@ The timing derates of the SDC do not enter the model (it came out the same
 without them), so the next level applies its own. After writing, the supply
 ports, which ``write_timing_model`` lists as signal inputs, become ``pg_pin``
 groups with a ``voltage_map``, and the cell area becomes that of the die
-(34,529.304 um2 instead of the 15,978 um2 of its instances).
+(34,529.304 um2) instead of the sum of its instance areas that
+``write_timing_model`` gives (15,978 um2 on release 1.1).
 
 The models describe the functional mode:
 
@@ -274,9 +309,10 @@ Ports                                            Arcs
 Setup and hold are scalar values at an ideal input slew. Shift timing is not
 modelled. The SRAM macros have a typical Liberty view only, which each corner's
 session reads as the flow does. No path runs from an input port to an SRAM pin
-or from an SRAM pin to an output port (``report_checks`` on the slow session
-found none, while it found paths to and from the SRAM pins elsewhere), so no arc
-of the models rests on the SRAM view.
+or from an SRAM pin to an output port (``find_timing_paths`` on this run's final
+database, with the slow SPEF and SDC of the views, found none for setup or hold,
+while it found paths to and from the SRAM pins elsewhere), so no arc of the
+models rests on the SRAM view.
 
 Constraints
 ~~~~~~~~~~~
@@ -295,30 +331,31 @@ as ``write_sdc`` gives them. The mean arrivals on this run were:
 ===========  ==========  ==========  ==========
 Mode, clock  Slow        Typical     Fast
 ===========  ==========  ==========  ==========
-func, clk    303.39 ps   232.92 ps   194.18 ps
-func, hclk   78.68 ps    58.91 ps    47.93 ps
-shift, clk   305.37 ps   236.05 ps   198.28 ps
-shift, hclk  78.68 ps    58.91 ps    47.93 ps
+func, clk    307.61 ps   237.10 ps   198.26 ps
+func, hclk   78.93 ps    59.02 ps    47.91 ps
+shift, clk   310.39 ps   240.43 ps   202.40 ps
+shift, hclk  78.93 ps    59.02 ps    47.91 ps
 ===========  ==========  ==========  ==========
 
-The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.68 ps maximum
-and 78.68 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,297.93 ps
-and 47.93 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its
-reference pins is kept in ``logs/`` for comparison.
+The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.93 ps maximum
+and 78.93 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,297.91 ps and
+47.91 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its reference
+pins is kept in ``logs/`` for comparison.
 
 Each file must be timed at its own corner. A file with the arrivals of one
 corner, timed at another, moves every port by the difference (109 ps on
-``clk``). The slow functional SDC timed at the fast corner gave -84.7 ps hold
-on the output stream (``make views-check-bad`` below), where the fast one gives
-+24.5 ps.
+``clk``). The slow functional SDC timed at the fast corner gave -78.9 ps hold on
+the output stream (``make views-check-bad`` below), where the fast one gives
++30.5 ps.
 
 Note that the mean lies midway between the early and late arrival at the
 registers, while sign-off takes the early or late arrival of the reference
 register itself. The view SDCs therefore differ from sign-off by that spread.
-On this run ``ahb_hwrite`` had +46.2 ps hold at the slow corner with
-``giraffa_rpu_func_slow.sdc`` and +38.2 ps at sign-off on the same database
-(``timing/func/SS/hold.rpt``, reference register arrival 70.7 ps early against
-the 78.68 ps mean).
+On this run ``ahb_haddr[2]`` had +52.3 ps hold at the slow corner with
+``giraffa_rpu_func_slow.sdc`` and +44.2 ps at sign-off on the same database
+(``timing/func/SS/sta.tsv``). Its reference register,
+``u_ahb_regs.snap_conflicts_q[21]``, has an early arrival of 70.8 ps there
+(``timing/func/SS/hold.rpt``) against the 78.93 ps mean.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -331,8 +368,8 @@ the file puts it. It writes one line a chain (number, length, ``scan_in`` and
 ``scan_out`` ports, clock, polarity at ``scan_out``) and then one line a cell
 from ``scan_in`` (instance as in the netlist, cell, polarity at its SI). A
 polarity of ``+`` is the bit shifted into ``scan_in``, ``-`` its inverse. SDFH
-has QN only, so every flop inverts, and on this run no link holds an inverter:
-chains 1, 4 and 8 (731 flops) and chain 0 (183) invert end to end, the others
+has QN only, so every flop inverts, and on this run no link holds an inverter.
+Chains 1, 4 and 8 (731 flops) and chain 0 (189) invert end to end, the others
 (732) do not.
 
 Read-back checks
@@ -380,30 +417,30 @@ On the final database of this run::
 
     PASS  giraffa_rpu.lef                BLOCK 411.210 x 83.970 um, 377 signal and 2 supply pins, 13 obstructions
     PASS  giraffa_rpu_slow.lib           377 ports, 167 setup, 167 hold and 163 clock-to-output arcs
-    PASS  Liberty corners                clk insertion delay 315.5 ps slow, 246.5 ps typical, 212.1 ps fast
-    PASS  giraffa_rpu_slow.spef          99.68% of 76108 drivers annotated (at least 99%)
+    PASS  Liberty corners                clk insertion delay 323.9 ps slow, 257.5 ps typical, 220.7 ps fast
+    PASS  giraffa_rpu_slow.spef          99.69% of 77411 drivers annotated (at least 99%)
     PASS  giraffa_rpu_func_slow.sdc      read on the netlist, clocks clk hclk, 748 port delays
-    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 30.75 ps, clk 109.21 ps
-    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 30.75 ps, clk 107.09 ps
-    PASS  giraffa_rpu.v                top giraffa_rpu, 75146 cells, 6 SRAM macros, 8232 scan flops, 377 port bits
-    PASS  giraffa_rpu_scan_chains.txt  12 chains of 183, 731, 732 cells, 8232 in all
-    PASS  giraffa_rpu.gds              top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 174 cells
+    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 31.01 ps, clk 109.35 ps
+    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 31.01 ps, clk 108.00 ps
+    PASS  giraffa_rpu.v                top giraffa_rpu, 76449 cells, 6 SRAM macros, 8238 scan flops, 377 port bits
+    PASS  giraffa_rpu_scan_chains.txt  12 chains of 189, 731, 732 cells, 8238 in all
+    PASS  giraffa_rpu.gds              top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 177 cells
     VIEWS CHECK PASS: .../views
 
 The typical and fast lines match the slow ones, and every SDC passes the same
 way. Each SDC timed at its own corner gave these worst slacks on the port
 paths (with the port):
 
-=============  ============================  ========================  ============================  ===========================
-SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)             Output hold (ps)
-=============  ============================  ========================  ============================  ===========================
-func slow      +86.8 (``m_axis_tready``)     +46.2 (``ahb_hwrite``)    +159.3 (``s_axis_tready``)    +62.9 (``m_axis_tdata[8]``)
-func typical   +176.0 (``m_axis_tready``)    +31.3 (``ahb_hwrite``)    +264.5 (``s_axis_tready``)    +39.0 (``m_axis_tdata[8]``)
-func fast      +220.7 (``m_axis_tready``)    +19.7 (``ahb_haddr[4]``)  +323.2 (``s_axis_tready``)    +24.5 (``m_axis_tdata[6]``)
-shift slow     +6,484.8 (``m_axis_tready``)  +46.2 (``ahb_hwrite``)    +6,514.5 (``ahb_hrdata[5]``)  +72.8 (``m_axis_tdata[8]``)
-shift typical  +6,572.8 (``m_axis_tready``)  +31.3 (``ahb_hwrite``)    +6,634.9 (``ahb_hrdata[1]``)  +44.4 (``m_axis_tdata[8]``)
-shift fast     +6,616.5 (``m_axis_tready``)  +19.7 (``ahb_haddr[4]``)  +6,701.1 (``ahb_hrdata[1]``)  +27.5 (``m_axis_tdata[8]``)
-=============  ============================  ========================  ============================  ===========================
+=============  ============================  ========================  =============================  ============================
+SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)              Output hold (ps)
+=============  ============================  ========================  =============================  ============================
+func slow      +71.7 (``m_axis_tready``)     +52.3 (``ahb_haddr[2]``)  +147.7 (``s_axis_tready``)     +70.0 (``m_axis_tdata[97]``)
+func typical   +208.2 (``m_axis_tready``)    +33.1 (``ahb_haddr[2]``)  +264.3 (``s_axis_tready``)     +45.3 (``m_axis_tdata[68]``)
+func fast      +281.9 (``m_axis_tready``)    +21.2 (``ahb_haddr[0]``)  +329.2 (``s_axis_tready``)     +30.5 (``m_axis_tdata[68]``)
+shift slow     +6,468.9 (``m_axis_tready``)  +52.3 (``ahb_haddr[2]``)  +6,497.2 (``ahb_hrdata[1]``)   +79.2 (``m_axis_tdata[97]``)
+shift typical  +6,604.9 (``m_axis_tready``)  +33.1 (``ahb_haddr[2]``)  +6,625.3 (``ahb_hrdata[28]``)  +50.5 (``m_axis_tdata[68]``)
+shift fast     +6,677.8 (``m_axis_tready``)  +21.2 (``ahb_haddr[0]``)  +6,693.8 (``ahb_hrdata[28]``)  +33.1 (``m_axis_tdata[68]``)
+=============  ============================  ========================  =============================  ============================
 
 ``make views-check-bad`` has ``flow/views_bad.py`` plant bad views next to the
 built ones (in ``build/views-bad/``) and requires each to fail: an empty LEF
@@ -418,17 +455,17 @@ on the bad SPEF files. In the same run it gave::
 
     FAIL  giraffa_rpu.lef                missing or empty
     FAIL  giraffa_rpu_typical.lib        does not read: [ERROR STA-0164] .../giraffa_rpu_typical.lib line 3570, syntax error
-    FAIL  Liberty corners                clk insertion delay 315.5 ps slow, 315.5 ps fast
+    FAIL  Liberty corners                clk insertion delay 323.9 ps slow, 323.9 ps fast
     FAIL  giraffa_rpu_slow.spef          missing or empty
-    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2308557, syntax error
+    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2359524, syntax error
     FAIL  giraffa_rpu_func_slow.sdc      1 warnings or errors, first: [WARNING STA-0366] port 's_axis_tuser' not found.
     FAIL  Arrivals func slow and fast    the files constrain different ports
     FAIL  Arrivals shift slow and fast   748 of 748 port delays are equal
     FAIL  Port timing func slow          no SPEF giraffa_rpu_slow.spef
     FAIL  Port timing func typical       giraffa_rpu_typical.spef does not read: STA-1670
-    FAIL  Port timing func fast          outputs hold -84.7 ps at m_axis_tdata[6]
-    PASS  Port timing shift fast         inputs setup +6616.5 ps (m_axis_tready), inputs hold +19.7 ps (ahb_haddr[4]), ...
-    FAIL  giraffa_rpu.v                modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 75145 cells, the database has 75146
+    FAIL  Port timing func fast          outputs hold -78.9 ps at m_axis_tdata[68]
+    PASS  Port timing shift fast         inputs setup +6677.8 ps (m_axis_tready), inputs hold +21.2 ps (ahb_haddr[0]), ...
+    FAIL  giraffa_rpu.v                modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 76448 cells, the database has 76449
     FAIL  giraffa_rpu_scan_chains.txt  chain 5 lists 731 cells under a length of 732
     FAIL  giraffa_rpu.gds              top cells giraffa_rpu_spare, not giraffa_rpu alone
     VIEWS CHECK FAIL: .../views-bad
@@ -448,27 +485,34 @@ Thread counts
 -------------
 
 The Makefile runs the stages from global route on, the views included, at
-``ROUTE_THREADS`` (14, as release 1.1 was built) and the ECO level's edit,
-route and final stages at ``ECO_THREADS`` (12, as release 1.2's committed views
-were built), whatever ``NUM_CORES`` says; ``NUM_CORES`` sets the threads of
-synthesis to the clock tree and the jobs of ``signoff run``. Detailed routing
-and repair split their work by thread, and ``rebuilt`` holds the committed
-views byte-equal to the rebuilt ones, so the count is pinned rather than left
-to the machine. Whether another count would give a different database was not
-settled: the one comparison made (*Release 1.2*, ``runs/release_1.2.rst``,
-Release runs) also had the settings clash described there. Release 1.1 at
-ae57225 predates the pin and was built and repeated at ``NUM_CORES=14``.
+``ROUTE_THREADS`` (14, as release 1.1 was built), whatever ``NUM_CORES`` says.
+``NUM_CORES`` sets the threads of synthesis to the clock tree and the jobs of
+``signoff run``. Release 1.3 has no ECO level, so no other count is pinned.
+Release 1.2's ECO stages ran at 12 threads (``ECO_THREADS`` at 6865c28, as its
+committed views were built). Detailed routing and repair split their work by
+thread, and ``rebuilt`` holds the committed views byte-equal to the rebuilt
+ones, so the count is pinned rather than left to the machine. Whether another
+count would give a different database was not settled: the one comparison made
+(*Release 1.2*, ``runs/release_1.2.rst``, Release runs) also had the settings
+clash described there. Release 1.1 at ae57225 predates the pin and was built and
+repeated at ``NUM_CORES=14``.
 
 Run time and memory
 -------------------
 
-In the release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``) on 14 threads,
+In the release 1.3 run the floorplan to placement took 9.1 minutes and the clock
+tree 7.8 minutes on 12 threads. Global route took 10.2 minutes and detailed
+route 29.6 minutes on 14 threads, with a peak of 29.1 GB. The ECO, final stage
+and GDS took 4.8 minutes and the views and their read-back 11.1 minutes.
+Synthesis was not run again for this layout, since its netlist is the one that
+the first layout of release 1.3 synthesized (2.5 minutes on 14 threads). In the
+release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``) on 14 threads,
 synthesis to placement took 8 minutes, the clock tree 6 minutes, global route
 6.4 minutes and detailed route 29.6 minutes with a peak of 29.9 GB. The ECO,
-final stage and GDS took 4.7 minutes, the views and their read-back 9.5
-minutes, the sign-off run 11.7 minutes and the project's own checks 10.5
-minutes. Release 1.0, with the chains in placement order, needed 64 minutes of
-detailed routing on 10 threads and 49 on 12 (*Full pass of the committed RTL*,
-``runs/backend/04_full_run.rst``). Detailed routing on 6 threads took 93
-minutes and 27.4 GB (``runs/backend/03_route_trial.rst``), so two routing runs
-do not fit side by side in 48 GB.
+final stage and GDS took 4.7 minutes, the views and their read-back 9.5 minutes,
+the sign-off run 11.7 minutes and the project's own checks 10.5 minutes.
+Release 1.0, with the chains in placement order, needed 64 minutes of detailed
+routing on 10 threads and 49 on 12 (*Full pass of the committed RTL*,
+``runs/backend/04_full_run.rst``). Detailed routing on 6 threads took 93 minutes
+and 27.4 GB (``runs/backend/03_route_trial.rst``), so two routing runs do not
+fit side by side in 48 GB.

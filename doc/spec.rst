@@ -465,27 +465,27 @@ M8 and M9, whose M9 straps are the supply pins. The sizes are derived in
 Margins
 -------
 
-The figures after routing come from the ``make signoff`` run on a fresh clone of
-c893f6d, which built the frozen RTL (``runs/backend/04_full_run.rst``).
+The figures after routing come from the record run of release 1.3
+(``runs/release_1.3.rst``).
 
 =====================================  ====================================================
 Margin                                 Value and reason
 =====================================  ====================================================
 Latency                                3 cycles (61 of 64), the room for one more stage
-Setup after routing, SS                +7.5 ps on extracted parasitics (TT +147.4 ps, FF
-                                       +194.9 ps), from a multiplier's product register
+Setup after routing, SS                +14.6 ps on extracted parasitics (TT +189.3 ps, FF
+                                       +266.3 ps), from a multiplier's product register
                                        to a reduction term register
-Hold after routing, FF                 +3.6 ps (SS +10.5 ps, TT +10.2 ps), at an SI pin
-                                       fed from ``scan_in[6]``, after the ECO's swap of
-                                       one leaf clock buffer
-SRAM hold                              +7.4 ps at FF, +32.9 ps at TT and +71.0 ps at SS on
-                                       the macros' input pins, estimates, since the
+Hold after routing, FF                 +10.8 ps on the registers (SS +37.3 ps, TT
+                                       +21.4 ps), at an SI pin of the landmark store
+SRAM hold                              +0.05 ps at FF, +26.5 ps at TT and +63.2 ps at SS
+                                       on the macros' input pins, estimates, since the
                                        macros' timing views are typical only
-Static drop                            1.85% (12.9 mV) on VDD and 0.91% on VSS at the
-                                       typical corner (0.70 V) against the 3% limit
-SLVT share                             5.0% of 80,326 cells against 32%, the room left
+Static drop                            2.28% (14.3 mV) on VDD and 1.12% (7.1 mV) on VSS
+                                       at SS (0.63 V) against the 3% limit, an estimate,
+                                       since it rests on the abstract SRAM models
+SLVT share                             5.4% of 76,443 cells against 32%, the room left
                                        for timing ECOs
-Crossing bound                         1.0 ns, with 784.8 ps spare at SS on the worst
-                                       crossing (``u_ahb_regs.command_q[0]`` to
-                                       ``start_pulse[0]``)
+Crossing bound                         1.0 ns, with 484.5 ps spare at SS on the worst
+                                       crossing (``u_ahb_regs.snap_clear_q`` to
+                                       ``records_q[17]``)
 =====================================  ====================================================

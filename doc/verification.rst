@@ -1,14 +1,19 @@
 Giraffa-RPU verification
 ========================
 
-The top-level testbench ``tb/giraffa_rpu_tb.sv`` drives ``giraffa_rpu`` only through
+The top-level testbench drives ``giraffa_rpu`` only through
 its ports and checks everything the interface specification defines there. It was
 written from the specification and the interface specification, not from the RTL.
 Every record that leaves ``m_axis`` is compared bit for bit with the reference model,
 and the stream, AHB-Lite and reset rules are checked in every cycle.
 
-The bench is built by Verilator (``--binary --timing``) and each run is chosen by a
-``+test=`` plusarg. ``design.json`` lists the runs, and sign-off runs them with
+The bench of the current release is ``tb/giraffa_rpu_tb.sv``, the locked bench of
+release 1.1, with ``bench/giraffa_rpu_tb.patch`` applied by ``make bench-sources``
+into ``build/bench/tb/``. The patch holds the bench changes of releases 1.2 and 1.3,
+written from the interface specification. The bench is built by Verilator
+(``--binary --timing``) and each run is chosen by a ``+test=`` plusarg, which may
+name several tests separated by commas, run one after another from a fresh bench
+state. ``design.json`` lists the runs, and sign-off runs them with
 ``signoff run signoff/giraffa_rpu.toml --only design,bench``. A run ends with
 ``BENCH PASS``, or with ``BENCH FAIL`` after the first eight errors. Every error line
 gives the simulation time, the ``clk`` and ``hclk`` cycle, the expected and the seen
@@ -57,9 +62,9 @@ Scan outputs                              ``scan_out`` low, as the chains are st
                                           in the layout
 AHB response                              ``ahb_hreadyout`` high and ``ahb_hresp`` low
 Fabric reset                              ``ahb_hrdata`` is 0 while ``hresetn`` is low
-STATUS read                               bits 15:9 zero. With compute_reset, busy and bits
-                                          3 to 6 and 16 to 31 read 0. Idle with no pending
-                                          or running bit
+STATUS read                               bits 15:9 zero. With compute_reset, busy, the
+                                          pending bits and bits 3 to 6 and 16 to 31 read 0.
+                                          Idle with no pending or running bit
 Watchdog and waits                        every wait has a limit, and the run stops at
                                           100 us
 ========================================  ==================================================
@@ -183,6 +188,20 @@ stream ports held while any stage of the reset tree is asserted.
        0 to 11 ``clk`` cycles later. The copy must hold all four counters of before
        the reset or all zeros, never the older copy taken during the batch.
      - R1, R3, R15, R17
+   * - ``status_reset`` (with ``reset_compute``)
+     - START 3 into empty buffers, then ``rst_n`` low for 20 ``clk`` cycles from
+       0, 1, 2 and 3 ``hclk`` cycles after the START's data phase, with STATUS read
+       in every ``hclk`` cycle. Every read that shows compute_reset reads 0x80 or
+       0x180, the first read shows busy, and STATUS then settles at 0x0 or 0x100,
+       so no start survives.
+     - R15
+   * - ``word_cut`` (with ``reset_compute``)
+     - A fresh batch in each case, with ``rst_n`` low for 1 to 3 ``clk`` edges 0 to
+       23 cycles after its first record (72 cases), so that the reset meets every
+       phase of the status word's handshake. The records before the reset leave and
+       STATUS returns to 0. The ports cannot show a word taken while it changes, so
+       the fault is seen by the bound crossing check below.
+     - R15
    * - ``reset_compute_bp``
      - ``rst_n`` alone while a beat has waited 30 cycles with ``tready`` low (beat 0
        of a record), and again at beat 1 of a record with a pose packet waiting at
@@ -198,6 +217,14 @@ stream ports held while any stage of the reset tree is asserted.
        first cycle. SNAPSHOT reads 0 after each reset. The compute side
        finishes every batch, and no batch runs twice.
      - R1, R3, R15
+   * - ``start_cut`` (with ``reset_fabric``)
+     - Both buffers loaded, START 3, then ``hresetn`` low for one ``hclk`` cycle,
+       first sampled low at D + 2 (D is the edge that ends the START's data phase)
+       or at D + 1, in ten phases of ``clk`` against ``hclk`` (the first ``clk``
+       edge 0.04 to 0.94 ns after D + 1, measured to 2 ps). At D + 2 all 14 records
+       leave within 400 ``clk`` cycles and STATUS reads 0x00060000, at D + 1 no
+       beat leaves and STATUS reads 0x00060060.
+     - R1
    * - ``status_poll``
      - START followed by a STATUS read in every ``hclk`` cycle, for a loaded buffer
        and for an armed one. The first read shows the pending bit of the buffer,
@@ -295,15 +322,17 @@ Mutants
 ~~~~~~~
 
 ``signoff run signoff/giraffa_rpu.toml --only mutants`` was run on the default draw
-and with ``--seed 2`` and ``--seed 3``. Before the new records and runs described
-above, the default draw caught 25 of 30 and 17 of 20.
+and with ``--seed 2`` and ``--seed 3``, on the RTL and bench of release 1.3. Before
+the new records and runs described above, the default draw caught 25 of 30 and 17 of
+20. The ``--seed 3`` draw catches the fabric reset of the start request stuck off
+(mutant 105) in ``start_cut``, where the earlier bench left it.
 
 =============  ===============  =================
 Draw           All (bar 26)     Control (bar 14)
 =============  ===============  =================
 default        27 of 30         17 of 20
 ``--seed 2``   27 of 30         19 of 20
-``--seed 3``   29 of 30         18 of 20
+``--seed 3``   29 of 30         19 of 20
 =============  ===============  =================
 
 We examined each survivor in the RTL, and in the mutated netlist where the mutation
@@ -328,9 +357,7 @@ sits on a Yosys cell. These change nothing that a port can show:
   reset. The acknowledge can then rise only after the port enable has fallen, and
   both cross through two flops, so the fabric side always sees the compute reset
   first and ignores it. The status word taken on every cycle of a high request
-  (the word is held while the request is high), and a lost fabric reset of the
-  start request (the command word is reset, so a request left high starts no
-  buffer).
+  (the word is held while the request is high).
 * ``rpu_reset_tree``: one leaf stuck at 1 in the release term. All leaves are
   copies of one register.
 * ``rpu_mult``: the overflow test (``low_ones``) of the J_t class stuck at 0, and
@@ -501,14 +528,12 @@ Open items
   starts this RTL from random values must hold the assertions off until the
   first compute reset ends, as ours does.
 
-Release 1.2
------------
+Snapshot and clear
+------------------
 
-Release 1.2 (level ``giraffa_rpu_eco1``) adds SNAPCLR as an ECO. ``tb/`` stays the
-locked bench of release 1.1, and ``eco/tb.patch``, written from the interface
-specification by an author who did not write the RTL patch, makes the bench of the
-ECO level in ``build/eco1/src``. Its configuration (``eco/design.json``) lists the
-eleven runs above and one more.
+SNAPCLR came in release 1.2. Its bench changes, written from the interface
+specification by an author who did not write the RTL change, are part of
+``bench/giraffa_rpu_tb.patch`` and add one run.
 
 .. list-table::
    :header-rows: 1
@@ -549,26 +574,54 @@ the reset or zeros (both were seen), and whether the copy edge of a write falls 
 one edge or the next inside its window. The restart at the copy edge to 0 or 1 is
 exact only in the saturation harness, which reads the counters.
 
-No bench run reaches 2^32 records, so ``tests/cases/eco_saturation_harness.sv``
+No bench run reaches 2^32 records, so ``tests/cases/saturation_harness.sv``
 (``make check-saturation``) drives ``rpu_ahb_regs`` alone and loads its four
 counters with 2^32 - 3 by hierarchical assignment. After five events two SNAPSHOTs
 read 2^32 - 1, SNAPCLR copies 2^32 - 1 and the counter restarts at 0, and sixteen
 more SNAPCLRs with one event 0 to 15 cycles later check the restart at 0 or 1
-against whether the event fell before, at or after the copy edge. On the release 1.1
-module it fails with ``SATURATION FAIL SNAPCLR at the limit: bit 0 reads 1 in the
-data phase after the write`` (``make check-saturation-bad``).
+against whether the event fell before, at or after the copy edge. On a module whose
+SNAPCLR never clears (``tests/cases/saturation_without_clear.patch``) it fails with
+``SATURATION FAIL SNAPCLR at the limit did not clear records_q to 0``
+(``make check-saturation-bad``).
 
-The patch's assertion on the clear bit (it may change only while no request is in
+The RTL's assertion on the clear bit (it may change only while no request is in
 flight) fires in ``snapclr`` when the bit follows the queued clear in every cycle
-(``tests/cases/eco_clear_moves.patch``, ``make check-clear-assert-bad``), with
+(``tests/cases/clear_moves.patch``, ``make check-clear-assert-bad``), with
 ``registers: the snapshot clear bit moved while a request is in flight``.
 
-In the full sign-off of the ECO level (runs/release_1.2.rst) the twelve runs pass on
-the RTL and on the synthesized and final netlists from three random starts and from
-all ones, in 1.0 s of RTL simulation. Coverage is 99.25% of lines (793 of 799) and
-98.85% of branches (345 of 349), missing only the decoder lines listed above and the
+Register crossings
+------------------
+
+The sign-off bench may not reach inside the design, so two assertions on the
+register module's crossings stand in ``tests/cases/regs_crossing_check.sv``, which
+binds into ``rpu_ahb_regs`` and reports through the bench. The random-start runs
+(``make check-random-start``) build it in for every run.
+
+* The start command must not change at an ``hclk`` edge at which the start request
+  or its synchronized acknowledge was high.
+* Every status word that the fabric side takes outside compute_reset must equal the
+  word that the compute side offered when that request rose. It counts the words
+  taken after a compute reset had lowered their request (22 in ``word_cut``).
+
+``make check-regs-bad`` runs ``status_reset``, ``start_cut`` and ``word_cut`` with
+the check on the release 1.2 register module (``tests/cases/regs_release_1_2.patch``)
+and passes only if they fail with ``reads 00000087 in compute reset`` (STATUS showed
+busy and both pending bits beside compute_reset), ``0 of 42 beats left`` (the START
+was lost in the five phases from 0.54 ns on), ``registers: start command moved`` and
+``registers: status word 000001 taken, 100001 offered`` (15 of the 72 cases).
+
+The status-word check decides what a take is from the module's own handshake
+signals, and compares with the latest word offered, which holds only while no new
+request rises before the fabric side takes a cut one. That was so in every run but
+is not proved. The ``word_cut`` sweep cannot see the request's phase at the ports,
+and the ``start_cut`` phases step by 0.1 ns around the 0.5 ns boundary.
+
+In the record run of release 1.3 (``runs/release_1.3.rst``) the twelve runs pass
+on the RTL and on the synthesized and final netlists from three random starts and
+from all ones (``gatesim`` 24 of 24). Coverage is 99.25% of lines (794 of 800) and
+98.86% of branches (347 of 351), missing only the decoder lines listed above and the
 counters' saturation, which the harness covers. Mutants: 27 of 30 and 17 of 20 in
-the default draw. The six survivors are those examined above, none in the new
-logic; ``snapclr`` cuts SNAPCLR by compute resets, but the acknowledge left set by
-survivor 107 is still ignored until compute_reset reads 0, and the repeated request
-gives the same zero copy, so no port shows it.
+the default draw. The six survivors are those examined above, none in the logic of
+SNAPCLR or of the mends. ``snapclr`` cuts SNAPCLR by compute resets, but the
+acknowledge left set by survivor 107 is still ignored until compute_reset reads 0,
+and the repeated request gives the same zero copy, so no port shows it.
