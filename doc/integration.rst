@@ -20,23 +20,19 @@ models are also committed in ``views/``, and the sign-off holds them equal to
 the built ones. What each view holds and how it is read back is described in
 *Implementation flow* (``flow.rst``), section Hand-off views.
 
-Unless a line names another source, every figure here comes from the release
-1.1 run (*Release 1.1*, ``runs/release_1.1.rst``). It ran ``make release`` in a
-clean clone whose build folder started empty. That target builds every stage,
-writes the views and reads each one back, and then runs the sign-off under the
-release bars and the project's own checks. It gave SIGNOFF PASS with 31 checks
-passed and every project check passing, and its views are the ones described
-here.
-
-The views to integrate are those of release 1.2 (``views/`` and
-``build/views_eco1/``, level ``giraffa_rpu_eco1``), whose layout is release 1.1's
-with the ECO of SNAPCLR (*Implementation flow*, section Functional ECO of release
-1.2). The ECO moved no start cell and kept every pin, the outline, the grid and the
-clock tree, and its LEF is byte-equal to release 1.1's. Its sign-off figures that
-differ from release 1.1's are in ``runs/release_1.2.rst``: setup 10.4 ps at SS and
-hold 5.6 ps at FF, power 73.84 mW. The other figures here are release 1.1's and
-were not measured again on release 1.2, since the ECO changed only cells of the
-register module and the wires beside them. Release 1.1's views stay in ``views/release_1.1/``.
+The views to integrate are those of release 1.3 (``views/`` and ``build/views/``),
+a new layout of the block from its RTL on the outline and pins of releases 1.1 and
+1.2, whose LEF is byte-equal to theirs. Its record run (*Release 1.3*,
+``runs/release_1.3.rst``, flow of 7b59553) gave SIGNOFF OPEN: every check passed but
+``electrical``, which stands open on two slew pins of one net inside the block.
+The figures under Power grid and IR drop come from that run. Unless a line names
+another source, the other figures here come from the release 1.1 run (*Release
+1.1*, ``runs/release_1.1.rst``) and were not measured again on the layout of
+release 1.3. Its clock arrivals differ (mean ``clk`` arrival 307.6 ps at SS against
+303.4 ps), and its port timing and models were not compared with release 1.1's
+(the README gives the record run's slack and clock figures). Release
+1.1's views stay in ``views/release_1.1/`` and release 1.2's in
+``views/release_1.2/``.
 
 Release 1.1 differs from release 1.0 in layout only, with the same RTL, outline,
 pins, SRAMs and constraints. After the clock tree is built, the scan chains are
@@ -435,7 +431,7 @@ are high, so ``ahb_hready`` must be the bus's HREADY. The slave has no wait
 states and answers OKAY, so ``ahb_hreadyout`` is always high and ``ahb_hresp``
 always low. The register map and the access rules are in *Giraffa-RPU
 interface*, section AHB-Lite registers. The ID register at offset 0x000 reads
-0x52505532 ("RPU2") in release 1.2 and 0x52505531 in releases 1.0 and 1.1, and
+0x52505532 ("RPU2") in releases 1.2 and 1.3 and 0x52505531 in releases 1.0 and 1.1, and
 serves as the first read at bring-up. Release 1.2 adds SNAPCLR at offset 0x020,
 a snapshot that also clears the four counters at its copy edge, so a driver
 can read counts per interval and never meets a saturated counter in normal
@@ -506,24 +502,25 @@ rails (*Floorplan, pins and power grid*, Power grid). The straps stop 1.07 um
 short of the north and south die edges, and M9 is obstructed everywhere else, so
 the chip grid lands on them from above, through V9 from the Pad layer.
 
-The specification allows 3% static drop per rail, and the chip's drop up to the
-block's straps adds to the block's own. Neither ``signoff/giraffa_rpu.toml``
-nor ``signoff/giraffa_rpu.limits.toml`` sets ``power.sources``, so the release
-1.1 run fed each net over its block pins on their highest layer, that is every
-one of its 19 M9 straps as an ideal source along its whole length, at TT and
-0.70 V. The analysis counted each SRAM with 3 mW added to its model's power
-(``power.macro_mw`` in the limits file).
+The specification allows 3% static drop per rail at SS (0.63 V), that is
+18.9 mV, and the chip's drop up to the block's straps adds to the block's own.
+Neither ``signoff/giraffa_rpu.toml`` nor ``signoff/giraffa_rpu.limits.toml`` sets
+``power.sources``, so the record run of release 1.3 fed each net over its block pins
+on their highest layer, that is every one of its 19 M9 straps as an ideal source
+along its whole length, at SS and 0.63 V. The analysis counted each SRAM with 3 mW
+added to its model's power (``power.macro_mw`` in the limits file), so the block's
+figures are estimates.
 
 ====  ================  =================================  ==================
 Rail  Block (estimate)  Worst point (um)                   Left for chip grid
 ====  ================  =================================  ==================
-VDD   1.85% (12.9 mV)   ``u_obs_buf0`` at (9.44, 62.02)    1.15% (8.1 mV)
-VSS   0.91% (6.35 mV)   ``u_obs_buf1`` at (401.77, 61.63)  2.09% (14.65 mV)
+VDD   2.28% (14.3 mV)   ``u_obs_buf0`` at (9.44, 62.02)    0.73% (4.6 mV)
+VSS   1.12% (7.06 mV)   ``u_obs_buf1`` at (401.77, 61.63)  1.88% (11.84 mV)
 ====  ================  =================================  ==================
 
-The chip grid may therefore drop at most 8.1 mV on VDD and 14.65 mV on VSS from
-its supply to any point of any of the block's straps, at the block's workload
-current of about 105 mA a rail (73.8 mW at 0.70 V). Because the block's analysis
+The chip grid may therefore drop at most 4.6 mV on VDD and 11.84 mV on VSS from
+its supply to any point of any of the block's straps at SS, at the block's workload
+current of about 108 mA a rail (67.90 mW at 0.63 V). Because the block's analysis
 took the straps as ideal over their whole length, the drop along the straps
 themselves falls to the chip's share, and the chip grid must land along each
 strap rather than near one end only.
