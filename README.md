@@ -146,6 +146,10 @@ Open:
   wire-length limit in the tree stage's repair, and a new sign-off run.
 * Margins are thin: setup 14.6 ps at SS; hold 0.05 ps at FF on an SRAM write-data
   pin (an estimate on the typical-only SRAM view) and 10.8 ps on the registers.
+* The integration notes give the static drop and the chip grid's share from the
+  release 1.3 record run, but most other figures there (clock arrivals, port timing,
+  models, flat port slack, power breakdown) are still release 1.1's and are labelled
+  so; they were not measured again on the release 1.3 layout.
 * DRC windows never drawn: the run's draw covers 76 of 378 windows on the release 1.3
   GDS. LVS traces metal only, since the kit has no LVS deck.
 * Repeated code: the three store modules repeat their read-register logic; the
