@@ -227,16 +227,35 @@ foreach corner {fast slow} {
     if { $capture != "NULL" && [lsearch -exact $candidates $capture] < 0 } {
       lappend candidates $capture
     }
-    # The leaf buffer of the capturing register: in SLVT it clocks its
-    # registers earlier, which the checks below weigh against setup and
-    # against the hold of the paths that start there.
-    if { $capture != "NULL" && [$capture findITerm CLK] != "NULL" } {
-      set clock_net [[$capture findITerm CLK] getNet]
-      if { $clock_net != "NULL" } {
-        set leaf [[$clock_net getFirstOutput] getInst]
-        if { [string match BUF* [[$leaf getMaster] getName]] && ![is_fast $leaf] } {
-          lappend candidates $leaf
+    # The leaf buffer of the capturing register, or the buffers of an SRAM's
+    # own clock branch (each driving only the next, up to the branch's tap):
+    # in SLVT they clock the registers or the SRAM earlier, which the checks
+    # below weigh against setup and against the hold of the paths that start
+    # there. The SRAMs' write-data pins need 50 ps of hold, and on the layout
+    # of e95aa14 one of them missed by 0.2 ps at FF with no data-path cell
+    # left that a swap slows down; the last buffer alone gave 1.7 ps.
+    if { $capture != "NULL" } {
+      foreach clock_pin {CLK clk} {
+        set clock_iterm [$capture findITerm $clock_pin]
+        if { $clock_iterm == "NULL" || [$clock_iterm getNet] == "NULL" } {
+          continue
         }
+        set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+        while { [string match BUF* [[$leaf getMaster] getName]] } {
+          if { ![is_fast $leaf] } {
+            lappend candidates $leaf
+          }
+          if { [[$capture getMaster] isBlock] == 0 } {
+            break
+          }
+          set input_net [[$leaf findITerm A] getNet]
+          if { $input_net == "NULL" || [llength [$input_net getITerms]] != 2 ||
+               [$input_net getFirstOutput] == "NULL" } {
+            break
+          }
+          set leaf [[$input_net getFirstOutput] getInst]
+        }
+        break
       }
     }
     foreach inst $candidates {
