@@ -44,7 +44,8 @@ Target         ORFS steps                              Our files and what they d
                                                        read again)
 ``grt``        global route and repair                 ``route_margins.tcl`` (setup to 30 ps, slews
                                                        20% under the limit, legalizer reach
-                                                       100 by 40 um), ``route_report.tcl``
+                                                       100 by 40 um), ``route_report.tcl`` (slews
+                                                       repaired again after the timing repair)
 ``route``      detailed route, fill cells              copies the result to ``5_route_pre_eco.odb``
 ``eco``        none of ORFS's                          ``eco.tcl`` chooses threshold-voltage swaps on
                                                        extracted parasitics, ``eco_apply.tcl`` makes
@@ -74,9 +75,12 @@ touched. It swaps:
   to SLVT, until each path has the margin or no LVT cell left;
 * on paths under the hold margin (5 ps), each data cell, the capturing register
   and the capturing register's leaf clock buffer in turn, in the other
-  threshold voltage. A swap stays only where the endpoint gains, setup stays
-  at least at the smaller of its old value and the margin, and the worst hold
-  elsewhere gets no worse.
+  threshold voltage. For an SRAM the buffers of its own clock branch take the
+  leaf's place, from the macro's clock pin up to the branch's tap, since an
+  SRAM write-data pin needs 50 ps of hold and its data cells are already LVT.
+  A swap stays only where the endpoint gains, setup stays at least at the
+  smaller of its old value and the margin, and the worst hold elsewhere gets
+  no worse.
 
 ``eco_apply.tcl`` then checks that no instance moved, changed width or was
 added, and writes the database before anything extracts it. Two earlier forms
@@ -224,11 +228,19 @@ passed the repair on placement parasitics and then missed two sign-off items:
 
 On the release 1.3 layout the tree stage's ``repair_design`` found 216 drivers
 above 40 loads, and its hold repair inserted 1,121 hold buffers. The
-global-route repair added 398 more. At sign-off the worst hold from a
-``scan_in`` port was +34.4 ps (``scan_in[5]``, at FF in both modes). Two pins
-were still over the 320 ps slew limit at SS in both modes (``place9772/A`` at
-343.8 ps and ``place9769/A`` at 333.6 ps), so the electrical check stands open
-on this layout.
+global-route repair added 398 more. On the sign-off parasitics of the record run
+the worst hold from a ``scan_in`` port is +34.5 ps at FF in ``func`` and +43.0 ps
+in ``shift``.
+
+The global-route stage repairs slews twice. The stock step's ``repair_design``
+runs before its timing repair, which resizes and buffers without the slew margin.
+On the third layout of release 1.3 that left one net at 313 ps on the global-route
+estimate, which extraction put at 358 ps against the 320 ps limit at SS.
+``route_report.tcl`` therefore runs ``repair_design`` again, with the same
+20% margin, after the timing repair, legalizes and routes the changed nets again.
+On the record run's layout it found 6 nets and inserted 11 buffers, and the worst
+slew at SS at sign-off was 319.4 ps (``u_operands.operand[0].a_q[23]``), 0.6 ps
+under the limit. The estimate of that pin was not examined.
 
 Hand-off views
 --------------
@@ -240,9 +252,9 @@ finished build. It writes the views from ``6_final.odb`` into ``build/views/``
 ``build/views/logs/``, and ends with ``make views-check``. For release 1.0 it
 took about 20 minutes on 2 threads.
 
-The views, logs and figures quoted below come from the release 1.3 run, the
-layout built by the flow of 7b59553 (*Release 1.3*, ``runs/release_1.3.rst``),
-called this run from here on.
+The views, logs and figures quoted below come from the record run of release
+1.3, the layout built by the flow of 3601b0b (*Release 1.3*,
+``runs/release_1.3.rst``), called this run from here on.
 
 ==================  =======================================  ===========================  ==============
 View                File in ``build/views/``                 Written by                   Committed
@@ -331,31 +343,31 @@ as ``write_sdc`` gives them. The mean arrivals on this run were:
 ===========  ==========  ==========  ==========
 Mode, clock  Slow        Typical     Fast
 ===========  ==========  ==========  ==========
-func, clk    307.61 ps   237.10 ps   198.26 ps
-func, hclk   78.93 ps    59.02 ps    47.91 ps
-shift, clk   310.39 ps   240.43 ps   202.40 ps
-shift, hclk  78.93 ps    59.02 ps    47.91 ps
+func, clk    308.01 ps   237.48 ps   198.60 ps
+func, hclk   79.03 ps    59.11 ps    48.00 ps
+shift, clk   309.94 ps   240.02 ps   202.01 ps
+shift, hclk  79.03 ps    59.11 ps    48.00 ps
 ===========  ==========  ==========  ==========
 
-The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,328.93 ps maximum
-and 78.93 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,297.91 ps and
-47.91 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its reference
+The AHB-Lite inputs (1,250 ps budget, 0 minimum) thus get 1,329.03 ps maximum
+and 79.03 ps minimum delay in ``giraffa_rpu_func_slow.sdc``, and 1,298.00 ps and
+48.00 ps in ``giraffa_rpu_func_fast.sdc``. The SDC as written with its reference
 pins is kept in ``logs/`` for comparison.
 
 Each file must be timed at its own corner. A file with the arrivals of one
 corner, timed at another, moves every port by the difference (109 ps on
-``clk``). The slow functional SDC timed at the fast corner gave -78.9 ps hold on
+``clk``). The slow functional SDC timed at the fast corner gave -79.3 ps hold on
 the output stream (``make views-check-bad`` below), where the fast one gives
-+30.5 ps.
++30.1 ps.
 
 Note that the mean lies midway between the early and late arrival at the
 registers, while sign-off takes the early or late arrival of the reference
 register itself. The view SDCs therefore differ from sign-off by that spread.
 On this run ``ahb_haddr[2]`` had +52.3 ps hold at the slow corner with
-``giraffa_rpu_func_slow.sdc`` and +44.2 ps at sign-off on the same database
-(``timing/func/SS/sta.tsv``). Its reference register,
-``u_ahb_regs.snap_conflicts_q[21]``, has an early arrival of 70.8 ps there
-(``timing/func/SS/hold.rpt``) against the 78.93 ps mean.
+``giraffa_rpu_func_slow.sdc`` and +44.2 ps on the sign-off parasitics of the same
+database (``make report-clock-groups``). Its reference register,
+``u_ahb_regs.snap_conflicts_q[4]`` (``timing/func/SS/sta.tsv``), has an early
+arrival of 70.9 ps there against the 79.03 ps mean.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -417,12 +429,12 @@ On the final database of this run::
 
     PASS  giraffa_rpu.lef                BLOCK 411.210 x 83.970 um, 377 signal and 2 supply pins, 13 obstructions
     PASS  giraffa_rpu_slow.lib           377 ports, 167 setup, 167 hold and 163 clock-to-output arcs
-    PASS  Liberty corners                clk insertion delay 323.9 ps slow, 257.5 ps typical, 220.7 ps fast
-    PASS  giraffa_rpu_slow.spef          99.69% of 77411 drivers annotated (at least 99%)
+    PASS  Liberty corners                clk insertion delay 322.2 ps slow, 255.9 ps typical, 219.2 ps fast
+    PASS  giraffa_rpu_slow.spef          99.69% of 77422 drivers annotated (at least 99%)
     PASS  giraffa_rpu_func_slow.sdc      read on the netlist, clocks clk hclk, 748 port delays
-    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 31.01 ps, clk 109.35 ps
-    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 31.01 ps, clk 108.00 ps
-    PASS  giraffa_rpu.v                top giraffa_rpu, 76449 cells, 6 SRAM macros, 8238 scan flops, 377 port bits
+    PASS  Arrivals func slow and fast    748 port delays, later at slow by hclk 31.03 ps, clk 109.42 ps
+    PASS  Arrivals shift slow and fast   748 port delays, later at slow by hclk 31.03 ps, clk 107.93 ps
+    PASS  giraffa_rpu.v                top giraffa_rpu, 76460 cells, 6 SRAM macros, 8238 scan flops, 377 port bits
     PASS  giraffa_rpu_scan_chains.txt  12 chains of 189, 731, 732 cells, 8238 in all
     PASS  giraffa_rpu.gds              top giraffa_rpu, bounding box 411.210 x 83.970 um equal to the die, 177 cells
     VIEWS CHECK PASS: .../views
@@ -434,12 +446,12 @@ paths (with the port):
 =============  ============================  ========================  =============================  ============================
 SDC            Input setup (ps)              Input hold (ps)           Output setup (ps)              Output hold (ps)
 =============  ============================  ========================  =============================  ============================
-func slow      +71.7 (``m_axis_tready``)     +52.3 (``ahb_haddr[2]``)  +147.7 (``s_axis_tready``)     +70.0 (``m_axis_tdata[97]``)
-func typical   +208.2 (``m_axis_tready``)    +33.1 (``ahb_haddr[2]``)  +264.3 (``s_axis_tready``)     +45.3 (``m_axis_tdata[68]``)
-func fast      +281.9 (``m_axis_tready``)    +21.2 (``ahb_haddr[0]``)  +329.2 (``s_axis_tready``)     +30.5 (``m_axis_tdata[68]``)
-shift slow     +6,468.9 (``m_axis_tready``)  +52.3 (``ahb_haddr[2]``)  +6,497.2 (``ahb_hrdata[1]``)   +79.2 (``m_axis_tdata[97]``)
-shift typical  +6,604.9 (``m_axis_tready``)  +33.1 (``ahb_haddr[2]``)  +6,625.3 (``ahb_hrdata[28]``)  +50.5 (``m_axis_tdata[68]``)
-shift fast     +6,677.8 (``m_axis_tready``)  +21.2 (``ahb_haddr[0]``)  +6,693.8 (``ahb_hrdata[28]``)  +33.1 (``m_axis_tdata[68]``)
+func slow      +71.5 (``m_axis_tready``)     +52.3 (``ahb_haddr[2]``)  +147.2 (``s_axis_tready``)     +69.0 (``m_axis_tdata[90]``)
+func typical   +204.7 (``m_axis_tready``)    +33.0 (``ahb_haddr[2]``)  +263.6 (``s_axis_tready``)     +44.7 (``m_axis_tdata[68]``)
+func fast      +278.3 (``m_axis_tready``)    +21.1 (``ahb_haddr[2]``)  +328.4 (``s_axis_tready``)     +30.1 (``m_axis_tdata[68]``)
+shift slow     +6,469.5 (``m_axis_tready``)  +52.3 (``ahb_haddr[2]``)  +6,496.7 (``ahb_hrdata[1]``)   +79.0 (``m_axis_tdata[90]``)
+shift typical  +6,602.2 (``m_axis_tready``)  +33.0 (``ahb_haddr[2]``)  +6,623.8 (``ahb_hrdata[28]``)  +50.7 (``m_axis_tdata[68]``)
+shift fast     +6,674.9 (``m_axis_tready``)  +21.1 (``ahb_haddr[2]``)  +6,692.1 (``ahb_hrdata[28]``)  +33.5 (``m_axis_tdata[68]``)
 =============  ============================  ========================  =============================  ============================
 
 ``make views-check-bad`` has ``flow/views_bad.py`` plant bad views next to the
@@ -450,22 +462,26 @@ exist, a slow shift SDC that is the fast one copied, a fast functional SDC that
 is the slow one copied, a netlist with one buffer fewer and a second module, a
 chain file short of one cell, and a GDS whose top cell is renamed. The
 untouched slow model, fast SPEF and fast shift SDC must pass, and so must the
-port timing of that SDC. The port timing at the slow and typical corners fails
-on the bad SPEF files. In the same run it gave::
+port timing of that SDC. The port timing at the slow corner fails on the missing
+SPEF. The typical SPEF cut in half now reads with half its drivers annotated, so
+its own line fails, and the functional port timing at that corner fails with it,
+while the shift port timing there passes. In the same run it gave::
 
     FAIL  giraffa_rpu.lef                missing or empty
-    FAIL  giraffa_rpu_typical.lib        does not read: [ERROR STA-0164] .../giraffa_rpu_typical.lib line 3570, syntax error
-    FAIL  Liberty corners                clk insertion delay 323.9 ps slow, 323.9 ps fast
+    FAIL  giraffa_rpu_typical.lib        does not read: [ERROR STA-0164] .../giraffa_rpu_typical.lib line 3569, syntax error
+    FAIL  Liberty corners                clk insertion delay 322.2 ps slow, 322.2 ps fast
     FAIL  giraffa_rpu_slow.spef          missing or empty
-    FAIL  giraffa_rpu_typical.spef       does not read: [ERROR STA-1670] .../giraffa_rpu_typical.spef line 2359524, syntax error
+    FAIL  giraffa_rpu_typical.spef       50.80% of 77422 drivers annotated (at least 99%)
     FAIL  giraffa_rpu_func_slow.sdc      1 warnings or errors, first: [WARNING STA-0366] port 's_axis_tuser' not found.
     FAIL  Arrivals func slow and fast    the files constrain different ports
     FAIL  Arrivals shift slow and fast   748 of 748 port delays are equal
     FAIL  Port timing func slow          no SPEF giraffa_rpu_slow.spef
-    FAIL  Port timing func typical       giraffa_rpu_typical.spef does not read: STA-1670
-    FAIL  Port timing func fast          outputs hold -78.9 ps at m_axis_tdata[68]
-    PASS  Port timing shift fast         inputs setup +6677.8 ps (m_axis_tready), inputs hold +21.2 ps (ahb_haddr[0]), ...
-    FAIL  giraffa_rpu.v                modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 76448 cells, the database has 76449
+    FAIL  Port timing func typical       outputs hold -2.1 ps at m_axis_tdata[15]
+    FAIL  Port timing func fast          outputs hold -79.3 ps at m_axis_tdata[68]
+    FAIL  Port timing shift slow         no SPEF giraffa_rpu_slow.spef
+    PASS  Port timing shift typical      inputs setup +6601.0 ps (m_axis_tready), inputs hold +31.9 ps (hresetn), ...
+    PASS  Port timing shift fast         inputs setup +6674.9 ps (m_axis_tready), inputs hold +21.1 ps (ahb_haddr[2]), ...
+    FAIL  giraffa_rpu.v                modules spare_cells, giraffa_rpu, not giraffa_rpu alone, 76459 cells, the database has 76460
     FAIL  giraffa_rpu_scan_chains.txt  chain 5 lists 731 cells under a length of 732
     FAIL  giraffa_rpu.gds              top cells giraffa_rpu_spare, not giraffa_rpu alone
     VIEWS CHECK FAIL: .../views-bad
@@ -500,12 +516,13 @@ repeated at ``NUM_CORES=14``.
 Run time and memory
 -------------------
 
-In the release 1.3 run the floorplan to placement took 9.1 minutes and the clock
-tree 7.8 minutes on 12 threads. Global route took 10.2 minutes and detailed
-route 29.6 minutes on 14 threads, with a peak of 29.1 GB. The ECO, final stage
-and GDS took 4.8 minutes and the views and their read-back 11.1 minutes.
-Synthesis was not run again for this layout, since its netlist is the one that
-the first layout of release 1.3 synthesized (2.5 minutes on 14 threads). In the
+In the record run of release 1.3 global route took 10.0 minutes and detailed
+route 27.1 minutes on 14 threads, with a peak of 29.8 GB. The ECO, final stage
+and GDS took 4.5 minutes and the views and their read-back 9.7 minutes. The
+earlier stages were not run again for this layout: on the third layout, the
+floorplan to placement took 9.1 minutes and the clock tree 7.8 minutes on 12
+threads, and its netlist is the one that the first layout synthesized (2.5
+minutes on 14 threads). In the
 release 1.1 run (*Release 1.1*, ``runs/release_1.1.rst``) on 14 threads,
 synthesis to placement took 8 minutes, the clock tree 6 minutes, global route
 6.4 minutes and detailed route 29.6 minutes with a peak of 29.9 GB. The ECO,

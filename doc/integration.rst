@@ -20,29 +20,22 @@ models are also committed in ``views/``, and the sign-off holds them equal to
 the built ones. What each view holds and how it is read back is described in
 *Implementation flow* (``flow.rst``), section Hand-off views.
 
-The views to integrate are those of release 1.3 (``views/`` and ``build/views/``),
-a new layout of the block from its RTL on the outline and pins of releases 1.1 and
-1.2, whose LEF is byte-equal to theirs. Its record run (*Release 1.3*,
-``runs/release_1.3.rst``, flow of 7b59553) gave SIGNOFF OPEN: every check passed but
-``electrical``, which stands open on two slew pins of one net inside the block.
-The figures under Power grid and IR drop come from that run. Unless a line names
-another source, the other figures here come from the release 1.1 run (*Release
-1.1*, ``runs/release_1.1.rst``) and were not measured again on the layout of
-release 1.3. Its clock arrivals differ (mean ``clk`` arrival 307.6 ps at SS against
-303.4 ps), and its port timing and models were not compared with release 1.1's
-(the README gives the record run's slack and clock figures). Release
-1.1's views stay in ``views/release_1.1/`` and release 1.2's in
-``views/release_1.2/``.
+The views to integrate are those of release 1.3 (``views/`` and
+``build/views/``), a new layout of the block from its RTL on the outline and
+pins of releases 1.1 and 1.2. Its LEF is byte-equal to those of releases 1.1
+and 1.2, and the ID register reads the same value as in release 1.2 (section
+AHB-Lite window). Release 1.1's views stay in ``views/release_1.1/`` and
+release 1.2's in ``views/release_1.2/``.
 
-Release 1.1 differs from release 1.0 in layout only, with the same RTL, outline,
-pins, SRAMs and constraints. After the clock tree is built, the scan chains are
-stitched again by clock leaf (*Scan and reset checks*, section Order by clock
-leaf), and the ECO keeps a setup margin of 10 ps (*Implementation flow*,
-section The ECO stage). A few figures were measured on the layout of release
-1.0 only, and each says so where it appears. SS is the slow corner (0.63 V,
-100 C), TT the typical one (0.70 V, 25 C) and FF the fast one (0.77 V, 0 C).
-Figures marked *estimate* rest on the abstract SRAM models (section What rests
-on the SRAM models).
+Unless a line names another source, the figures here come from the record run
+of release 1.3 (*Release 1.3*, ``runs/release_1.3.rst``, flow of 3601b0b). Its
+sign-off ended with ``SIGNOFF PASS giraffa_rpu: 29 passed; not applicable:
+frozen, antenna, levels, faults, record``, and every project check that
+``make signoff`` runs after it passed. A few figures were measured on the layout
+of release 1.0 only, and each says so where it appears. SS is the slow corner
+(0.63 V, 100 C), TT the typical one (0.70 V, 25 C) and FF the fast one (0.77 V,
+0 C). Figures marked *estimate* rest on the abstract SRAM models (section What
+rests on the SRAM models).
 
 Outline and placement
 ---------------------
@@ -135,10 +128,10 @@ The 115 west pins have a mean pitch of 0.313 um, with steps from 0.268 to
 Routing over the block
 ----------------------
 
-Signals inside the block use M2 to M7. The release 1.1 run's layout has no
-signal wire on M1, M8 or M9. M8 and M9 carry the block's own grid
-(``flow/pdn.tcl``): horizontal M8 straps 1.6 um wide every 5.4 um, and vertical
-M9 straps 1.6 um wide every 10.8 um, which are the supply pins. VDD and VSS
+Signals inside the block use M2 to M7, and the layout has no signal wire on
+M1, M8 or M9. M8 and M9 carry the block's own grid (``flow/pdn.tcl``):
+horizontal M8 straps 1.6 um wide every 5.4 um, and vertical M9 straps 1.6 um
+wide every 10.8 um, which are the supply pins. VDD and VSS
 alternate on both layers.
 
 The abstract is written by ``write_abstract_lef -bloat_occupied_layers``
@@ -152,8 +145,8 @@ the straps.
 
 Each obstruction is the rectangle (0, 0) to (410.13, 83.97) um, so it ends at
 the core's east edge and not at the die edge, because the writer bloats the
-bounding box of the block's shapes. The GDS of the release 1.1 run holds
-nothing east of x = 410.13 um but the boundary layer, so a parent wire in that
+bounding box of the block's shapes. The GDS holds nothing east of
+x = 410.13 um but the die area layer (235/0), so a parent wire in that
 1.08 um strip would short nothing. We still ask the parent to treat the whole
 outline as blocked.
 
@@ -184,29 +177,29 @@ Each clock tree starts at its port on the west edge, ``clk`` at y = 9.936 um and
 ``hclk`` at y = 10.512 um, both on M6. The ``clk`` tree spans the whole strip,
 and each SRAM clock pin is fed from it by its own branch with up to four
 repeaters, as *Implementation flow* (``flow.rst``) describes under Stages. The
-``hclk`` tree serves the 183 registers at the west end. The two clocks are
+``hclk`` tree serves the 189 registers at the west end. The two clocks are
 asynchronous, and the parent must not balance one against the other.
 
 Insertion delay to the register clock pins, in ps, from the clock reports of the
-release 1.1 run (``clock_report_slow.txt``, ``_typical.txt`` and
-``_fast.txt``) and the sign-off's clocks items:
+record run (``clock_report_slow.txt``, ``_typical.txt`` and ``_fast.txt``) and
+the sign-off's clocks items:
 
 =====  ======  =====  =====  =====  =====  ===========  ==========
 Clock  Corner  Mean   Min    Max    Skew   Port regs    From pin
 =====  ======  =====  =====  =====  =====  ===========  ==========
-clk    SS      303.4  282.7  325.2  42.5   19.3 of 50   284.2
-clk    TT      232.9  214.0  252.3  38.3   19.4 of 50   221.2
-clk    FF      194.2  176.9  214.3  37.3   19.6 of 50   186.5
-hclk   SS      78.7   77.3   80.0   2.7    1.4 of 125   65.6
-hclk   TT      58.9   57.5   60.3   2.9    1.4 of 125   50.3
-hclk   FF      47.9   46.5   49.5   3.0    1.5 of 125   42.0
+clk    SS      308.0  285.8  333.4  47.6   17.9 of 50   289.5
+clk    TT      237.5  218.6  261.5  42.9   16.1 of 50   226.2
+clk    FF      198.6  181.1  222.0  40.8   16.4 of 50   191.1
+hclk   SS      79.0   76.5   82.2   5.8    3.2 of 125   65.4
+hclk   TT      59.1   56.5   62.4   5.9    3.2 of 125   50.0
+hclk   FF      48.0   45.3   51.3   6.0    3.3 of 125   41.7
 =====  ======  =====  =====  =====  =====  ===========  ==========
 
 Each pin's arrival is the mean of its early and late arrival. "Port regs" gives
-the worst distance of a port register (588 on ``clk``, 176 on ``hclk``) from the
+the worst distance of a port register (586 on ``clk``, 181 on ``hclk``) from the
 mean, against the sign-off limit of 5% of the period. The clock pin slew is
-at most 55.8 ps at TT (limit 60 ps). In ``shift`` the port registers of ``clk``
-lie within 19.3 ps of the mean at SS.
+at most 54.7 ps at TT (limit 60 ps). In ``shift`` the port registers of ``clk``
+lie within 17.9 ps of the mean at SS.
 
 The sign-off and the clock reports drive each clock port through a
 ``BUFx4_ASAP7_75t_L``, as *Clocking and constraints* (``constraints.rst``) sets
@@ -220,13 +213,13 @@ the same script gives the report means of the first columns.
 The port budgets count from the mean register arrival (*Clocking and
 constraints*, Port budgets). For the neighbours to get the budget that was
 signed off, the parent's tree must bring the ``clk`` edge to the block's pin
-earlier than to the neighbours' registers by the mean from the pin, 284.2 ps at
-SS, 221.2 ps at TT and 186.5 ps at FF. A real driver at the pin adds its slew to
-this (the ``BUFx4`` adds 19.2 ps at SS, its own delay included). Balance on
-the mean, not on the Liberty models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` (247.7 and 315.5 ps on
-``clk`` at SS), which are extremes without derates. ``hclk`` needs no close
-balance, since the fabric hub has 1.25 ns on its side of every AHB-Lite path.
+earlier than to the neighbours' registers by the mean from the pin, 289.5 ps at
+SS, 226.2 ps at TT and 191.1 ps at FF. A real driver at the pin adds its slew to
+this (the ``BUFx4`` adds 18.5 ps at SS, its own delay included). Balance on the
+mean, not on the Liberty models' ``min_clock_tree_path`` and
+``max_clock_tree_path`` (249.6 and 322.2 ps on ``clk`` at SS), which are
+extremes without derates. ``hclk`` needs no close balance, since the fabric
+hub has 1.25 ns on its side of every AHB-Lite path.
 
 Port timing
 -----------
@@ -262,35 +255,36 @@ those of ``m_axis_tready``.
 =====================  ======  =====  =====  ===============  =============  ===========
 Interface              Corner  Setup  Hold   Clock to output  Inside         Hold margin
 =====================  ======  =====  =====  ===============  =============  ===========
-Input stream           SS      21.4   208.4  657.5            373.3 of 570   67.8
-Input stream           TT      -6.7   166.4  497.3            276.1 of 570   46.8
-Input stream           FF      -21.7  145.6  408.0            221.5 of 570   32.9
-Output stream          SS      137.5  234.9  622.0            421.7 of 570   41.3
-Output stream          TT      127.3  182.7  469.2            348.5 of 570   30.5
-Output stream          FF      126.4  154.8  384.3            312.9 of 570   23.7
-AHB-Lite, ``hresetn``  SS      324.6  8.5    451.7            390.2 of 1175  49.1
-AHB-Lite, ``hresetn``  TT      243.9  8.9    323.0            294.2 of 1175  33.4
-AHB-Lite, ``hresetn``  FF      202.3  12.5   252.3            244.3 of 1175  21.5
-``rst_n``              SS      -48.6  129.4                   235.6 of 570   146.8
-``rst_n``              TT      -60.3  121.0                   160.9 of 570   92.2
-``rst_n``              FF      -66.7  116.8                   119.8 of 570   61.7
-``scan_in[11:1]``      SS      -73.8  215.1                   210.4 of 570   61.1
-``scan_in[11:1]``      TT      -65.9  157.9                   155.3 of 570   55.3
-``scan_in[11:1]``      FF      -47.2  135.9                   139.3 of 570   42.6
+Input stream           SS      40.6   218.1  674.9            385.4 of 570   63.4
+Input stream           TT      4.0    169.5  503.8            277.6 of 570   48.7
+Input stream           FF      -13.8  144.2  408.0            216.9 of 570   38.9
+Output stream          SS      145.3  194.3  625.0            434.8 of 570   87.2
+Output stream          TT      95.5   153.5  466.7            321.7 of 570   64.7
+Output stream          FF      67.2   137.1  378.2            258.3 of 570   46.0
+AHB-Lite, ``hresetn``  SS      287.0  0.5    468.5            403.1 of 1175  56.9
+AHB-Lite, ``hresetn``  TT      205.3  5.6    333.3            283.3 of 1175  36.4
+AHB-Lite, ``hresetn``  FF      161.7  9.6    260.5            218.8 of 1175  24.1
+``rst_n``              SS      -34.6  139.0                   254.9 of 570   142.5
+``rst_n``              TT      -51.2  126.1                   175.0 of 570   92.1
+``rst_n``              FF      -59.3  118.5                   131.8 of 570   64.6
+``scan_in[11:1]``      SS      -14.1  202.6                   275.4 of 570   78.9
+``scan_in[11:1]``      TT      -40.2  145.7                   186.0 of 570   72.5
+``scan_in[11:1]``      FF      -54.7  121.4                   136.4 of 570   61.7
 =====================  ======  =====  =====  ===============  =============  ===========
 
 By these models every interface meets its budget at every corner. Two things
 set them apart from the sign-off, and the parent must allow for both.
 
-* The models carry no derate. On the layout of release 1.0 the session
-  described under Clocks, with every derate set to 1.0, gave that layout's
-  model figures at SS to 0.1 ps: setup 22.6 ps at ``s_axis_tdata[1]``, hold
+* The models carry no derate. On the layout of release 1.0, an OpenROAD
+  session on that layout's final database and SPEF, with the functional SDC
+  less its driving cells and every derate set to 1.0, gave that layout's model
+  figures at SS to 0.1 ps: setup 22.6 ps at ``s_axis_tdata[1]``, hold
   243.0 ps at ``scan_in[6]``, and setup 146.0 ps and hold 230.1 ps at
   ``m_axis_tready``. With the SDC's 5% derates (10% on the SRAMs) these became
   49.2, 260.8, 179.5 and 247.4 ps. That layout's models gave a clock to output
   at SS within 3 ps of the session's nominal figures (622.1 against 622.3 ps at
   ``m_axis_tvalid``, 653.5 against 656.4 ps at ``s_axis_tready``), and the
-  derated ones were 653.4 and 689.2 ps. The models of release 1.1 were not
+  derated ones were 653.4 and 689.2 ps. The models of release 1.3 were not
   compared in this way. A parent that times the block by its models must add
   the OCV derates to the block's arcs and checks itself.
 * The models' setup and hold are those of an ideal input edge, since the
@@ -298,9 +292,9 @@ set them apart from the sign-off, and the parent must allow for both.
   ``BUFx2`` and its hold at the inputs counts on it. On release 1.0, with an
   ideal driver and the derates, the same session gave hold at FF of -7.4 ps on
   ``scan_in[11:1]`` and -0.5 ps on ``m_axis_tready``, against +3.6 and +9.0 ps
-  with the driver, and every other input kept at least 12.6 ps. In release 1.1
-  the hold at FF with the driver is 6.1 ps on ``s_axis_tdata[42]``, 7.2 ps on
-  ``m_axis_tready`` and 16.3 ps on ``scan_in[11:1]`` (Flat sign-off), and the
+  with the driver, and every other input kept at least 12.6 ps. In release 1.3
+  the hold at FF with the driver is 13.8 ps on ``s_axis_tdata[32]``, 27.3 ps on
+  ``m_axis_tready`` and 34.5 ps on ``scan_in[11:1]`` (Flat sign-off), and the
   ideal driver has not been tried. The parent must therefore drive every input
   no faster than a ``BUFx2``. A neighbour that drives a stream input from a
   strong register straight across the abutted edge needs a hold buffer.
@@ -318,41 +312,41 @@ corner, with their clocks, drivers, loads, derates and exceptions. Each port
 delay is a plain number from the ideal clock edge at the port. An input delay
 is the budget plus the mean register arrival of its clock at that corner
 (``BUFx4`` driver included), and an output delay is the budget minus it. In
-``func`` these arrivals are the means under Clocks, 303.39, 232.92 and
-194.18 ps on ``clk`` and 78.68, 58.91 and 47.93 ps on ``hclk`` at SS, TT and
-FF. ``shift`` has the same on ``hclk`` and 305.37, 236.05 and 198.28 ps on
-``clk``. The ``clk`` inputs thus have 703.39 ps maximum and 303.39 ps minimum
-delay in ``giraffa_rpu_func_slow.sdc``, and 594.18 and 194.18 ps in
+``func`` these arrivals are the means under Clocks, 308.01, 237.48 and
+198.60 ps on ``clk`` and 79.03, 59.11 and 48.00 ps on ``hclk`` at SS, TT and
+FF. ``shift`` has the same on ``hclk`` and 309.94, 240.02 and 202.01 ps on
+``clk``. The ``clk`` inputs thus have 708.01 ps maximum and 308.01 ps minimum
+delay in ``giraffa_rpu_func_slow.sdc``, and 598.60 and 198.60 ps in
 ``giraffa_rpu_func_fast.sdc``.
 
 Each file must be timed at its own corner, with that corner's libraries and
 SPEF. At another corner every port moves by the difference in arrival, up to
-109.2 ps on ``clk``.
+109.4 ps on ``clk``.
 
 The sign-off does not count from the mean but from the arrival of one
 reference register, late for setup and early for hold. Against the sign-off,
 the view SDCs therefore show every input better, and every output worse, by
-the distance of that arrival from the mean. It is 25.0, 18.7 and 15.3 ps on
-``clk`` at SS, TT and FF, and 8.0, 5.9 and 4.5 ps on ``hclk``. Worst port
+the distance of that arrival from the mean. It is 25.5, 19.1 and 15.7 ps on
+``clk`` at SS, TT and FF, and 8.1, 5.9 and 4.6 ps on ``hclk``. Worst port
 slack in ``func``, in ps, as view SDC of the corner / sign-off:
 
 =============  ===================  =============  =============  =============
 Check          Port                 SS             TT             FF
 =============  ===================  =============  =============  =============
-Input setup    ``m_axis_tready``    86.8 / 61.8    176.0 / 157.3  220.7 / 205.4
-Input hold     AHB-Lite             46.2 / 38.2    31.3 / 25.4    19.7 / 15.2
-Output setup   ``s_axis_tready``    159.3 / 184.3  264.5 / 283.2  323.2 / 338.4
-Output hold    ``m_axis_tdata``     62.9 / 87.9    39.0 / 57.7    24.5 / 39.7
+Input setup    ``m_axis_tready``    71.5 / 46.0    204.7 / 185.7  278.3 / 262.7
+Input hold     AHB-Lite             52.3 / 44.2    33.0 / 26.9    21.1 / 16.3
+Output setup   ``s_axis_tready``    147.2 / 172.7  263.6 / 282.6  328.4 / 344.1
+Output hold    ``m_axis_tdata``     69.0 / 94.4    44.7 / 63.8    30.1 / 45.8
 =============  ===================  =============  =============  =============
 
-The input hold row is that of ``ahb_hwrite`` (``ahb_haddr[4]`` at FF), the
-lowest input hold in every view SDC. In the sign-off the ``clk`` inputs have
-less hold than these, but the view SDCs raise them by more than the ``hclk``
-inputs. The ``shift`` SDCs differ from the sign-off in the same way.
+The input hold row is that of ``ahb_haddr[2]``, the lowest input hold in every
+view SDC. In the sign-off the ``clk`` inputs have less hold than these, but the
+view SDCs raise them by more than the ``hclk`` inputs. The ``shift`` SDCs differ
+from the sign-off in the same way.
 
 The sign-off's figures are binding, so take the port margins from the table
 under Flat sign-off and not from a view SDC. The lowest input hold at FF is
-6.1 ps on ``s_axis_tdata[42]``, not 19.7 ps, so the driver rule under Port
+13.8 ps on ``s_axis_tdata[32]``, not 21.1 ps, so the driver rule under Port
 timing still applies. Where a view SDC gives an output less slack than the
 sign-off, the difference is the SDC's pessimism and needs no fix. To get the
 sign-off's own figures, time the block with ``constraints/func.sdc`` or
@@ -363,27 +357,30 @@ Flat sign-off
 
 The binding figures are the sign-off's own slacks of the flat layout against the
 budgets, with derates and drivers, read from ``timing/func/{SS,TT,FF}/sta.tsv``
-of the release 1.1 run. Worst slack in ps:
+of the record run. Worst slack in ps:
 
 ========================  ========  ========  ========  =======  =======  =======
 Ports                     Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 ========================  ========  ========  ========  =======  =======  =======
-``s_axis_*`` in           207.2     312.9     370.9     25.1     14.4     6.1
-``s_axis_tready``         184.3     283.2     338.4     177.1    128.1    100.2
-``m_axis_*`` out          224.3     316.1     367.4     87.9     57.7     39.7
-``m_axis_tready``         61.8      157.3     205.4     25.9     14.3     7.2
-``rst_n``                 277.6     366.8     416.4     100.9    58.0     33.6
-AHB-Lite in, ``hresetn``  749.3     854.4     909.5     38.2     25.4     15.2
-AHB-Lite out              772.4     890.8     955.7     125.7    86.7     64.2
-``scan_in[11:1]``         302.7     355.9     385.2     33.0     23.6     16.3
+``s_axis_*`` in           179.0     294.6     356.2     42.2     25.7     13.8
+``s_axis_tready``         172.7     282.6     344.1     228.9    163.9    128.2
+``m_axis_*`` out          227.0     324.2     378.9     94.4     63.8     45.8
+``m_axis_tready``         46.0      185.7     262.7     63.7     45.0     27.3
+``rst_n``                 255.1     350.7     402.6     98.4     59.2     37.5
+AHB-Lite in, ``hresetn``  789.2     895.6     952.7     44.2     26.9     16.3
+AHB-Lite out              754.8     879.5     946.5     127.3    88.0     65.2
+``scan_in[11:1]``         236.4     340.7     398.3     40.2     42.9     34.5
 ========================  ========  ========  ========  =======  =======  =======
 
-``m_axis_tready`` is the tightest input, with 61.8 ps at SS to
-``u_packer.m_axis_tdata[126]``, so the Hessian accumulator should drive it
-straight from a register. The worst hold at a port, 6.1 ps at FF, is the path
-from ``s_axis_tdata[42]``. The worst hold of the block, 5.1 ps at FF, lies
-inside it, on the scan link from ``u_landmark_store.out_q[0][23]`` to
-``u_array.multiplier[13].u_mult.save_sum_q[4]``.
+``m_axis_tready`` is the tightest input, with 46.0 ps at SS to
+``u_packer.m_axis_tdata[71]``, so the Hessian accumulator should drive it
+straight from a register. The worst hold at a port, 13.8 ps at FF, is the path
+from ``s_axis_tdata[32]``. The worst hold of the block, 5.4 ps at FF, lies
+inside it, at the write data pin ``wd_in[47]`` of ``u_obs_buf1`` from
+``u_decoder.landmark_wr_data[47]``, and is an estimate (section What rests on
+the SRAM models). Between registers the worst hold is 11.1 ps at FF, on the
+scan link from ``u_ahb_regs.u_sync_start_req.q`` to
+``u_landmark_store.out_q[0][2]``.
 
 Resets
 ------
@@ -415,7 +412,7 @@ Here R is the first ``clk`` edge that samples ``rst_n`` high. At power-up:
    two tree stages and the leaf copies, and one for the registers behind them
    (``rtl/rpu_reset_tree.sv``). ``hresetn`` drives the fabric registers
    directly, so one ``hclk`` edge resets them. The reset simulation held both
-   for 20 ``clk`` cycles (``RESET SIM PASS`` in the release 1.1 run), and the
+   for 20 ``clk`` cycles (``RESET SIM PASS`` in the record run), and the
    parent should hold them at least that long.
 #. Release them in either order. Software polls STATUS until compute_reset
    reads 0 before its first START, since a START while the compute side is in
@@ -431,12 +428,12 @@ are high, so ``ahb_hready`` must be the bus's HREADY. The slave has no wait
 states and answers OKAY, so ``ahb_hreadyout`` is always high and ``ahb_hresp``
 always low. The register map and the access rules are in *Giraffa-RPU
 interface*, section AHB-Lite registers. The ID register at offset 0x000 reads
-0x52505532 ("RPU2") in releases 1.2 and 1.3 and 0x52505531 in releases 1.0 and 1.1, and
-serves as the first read at bring-up. Release 1.2 adds SNAPCLR at offset 0x020,
-a snapshot that also clears the four counters at its copy edge, so a driver
-can read counts per interval and never meets a saturated counter in normal
-work. A driver checks the ID before it writes SNAPCLR, since on release 1.1 that
-offset is unmapped and the counters are never cleared.
+0x52505532 ("RPU2") in releases 1.2 and 1.3 and 0x52505531 in releases 1.0 and
+1.1, and serves as the first read at bring-up. Release 1.2 adds SNAPCLR at
+offset 0x020, a snapshot that also clears the four counters at its copy edge, so
+a driver can read counts per interval and never meets a saturated counter in
+normal work. A driver checks the ID before it writes SNAPCLR, since on release
+1.1 that offset is unmapped and the counters are never cleared.
 
 Scan
 ----
@@ -450,7 +447,7 @@ described in *Scan and reset checks* (``dft.rst``), section Scan architecture.
 =========================  ======  =====  =============
 Chain                      Clock   Flops  End to end
 =========================  ======  =====  =============
-0                          hclk    183    inverting
+0                          hclk    189    inverting
 1, 4, 8                    clk     731    inverting
 2, 3, 5 to 7, 9 to 11      clk     732    not inverting
 =========================  ======  =====  =============
@@ -461,8 +458,8 @@ link through the final database. Below a comment header it has one line a chain
 (number, length, ``scan_in`` and ``scan_out`` ports, clock, polarity at
 ``scan_out``), each followed by one line a flop in shift order from ``scan_in``
 (instance as in the netlist, cell, polarity at its SI, where ``+`` is the bit
-shifted in and ``-`` its inverse). The 12 chains hold all 8,232 registers. The
-shift simulation of the final netlist in the release 1.1 run passed
+shifted in and ``-`` its inverse). The 12 chains hold all 8,238 registers. The
+shift simulation of the final database in the record run passed
 (``SCAN SIM PASS: 12 chains``, 764 bits on each chain at a latency of its
 length).
 
@@ -470,18 +467,20 @@ The chains are ordered by clock leaf. Once the clock tree is built,
 ``flow/scan_restitch.tcl`` groups the flops of each clock by the leaf buffer
 that drives their clock pins and stitches the chains again, one group after
 the other, so a link crosses from one leaf buffer to another only between
-groups (*Scan and reset checks*, section Order by clock leaf). The lengths,
-ports and polarities are those of release 1.0, but the order, and the flops in
-each ``clk`` chain, are not. Test patterns must therefore be generated from the
-chain file of release 1.1.
+groups (*Scan and reset checks*, section Order by clock leaf). The ports and
+polarities are those of every earlier release, and the lengths those of
+release 1.2. Chain 0 holds the six ``hclk`` flops of the snapshot clear, so it
+is six flops longer than in releases 1.0 and 1.1. The order follows this
+layout's clock leaves, so test patterns must be generated from the chain file
+of release 1.3.
 
 In ``shift`` every port has 3.0 ns in and out against its own clock and
-outputs carry 10 fF. The flat sign-off gave at least 6.70 ns of setup slack
-on the scan inputs and 6.53 ns on the scan outputs at SS. Hold at the scan
-inputs is 16.3 ps at FF on ``scan_in[3]``, the same path as in ``func``, so the
+outputs carry 10 fF. The flat sign-off gave at least 6.64 ns of setup slack
+on the scan inputs and 6.54 ns on the scan outputs at SS. Hold at the scan
+inputs is 34.5 ps at FF on ``scan_in[5]``, the same path as in ``func``, so the
 driver rule under Port timing holds for the tester's path too. Inside the
-block the lowest ``shift`` hold is 5.1 ps at FF, on the scan link named under
-Flat sign-off.
+block the lowest ``shift`` hold is that of ``func`` at FF, 5.4 ps at the SRAM
+pin and 11.1 ps between registers, on the paths named under Flat sign-off.
 
 Power grid and IR drop
 ----------------------
@@ -504,12 +503,12 @@ the chip grid lands on them from above, through V9 from the Pad layer.
 
 The specification allows 3% static drop per rail at SS (0.63 V), that is
 18.9 mV, and the chip's drop up to the block's straps adds to the block's own.
-Neither ``signoff/giraffa_rpu.toml`` nor ``signoff/giraffa_rpu.limits.toml`` sets
-``power.sources``, so the record run of release 1.3 fed each net over its block pins
-on their highest layer, that is every one of its 19 M9 straps as an ideal source
-along its whole length, at SS and 0.63 V. The analysis counted each SRAM with 3 mW
-added to its model's power (``power.macro_mw`` in the limits file), so the block's
-figures are estimates.
+Neither ``signoff/giraffa_rpu.toml`` nor ``signoff/giraffa_rpu.limits.toml``
+sets ``power.sources``, so the record run fed each net over its block pins on
+their highest layer, that is every one of its 19 M9 straps as an ideal source
+along its whole length, at SS and 0.63 V. The analysis counted each SRAM with
+3 mW added to its model's power (``power.macro_mw`` in the limits file), so the
+block's figures are estimates.
 
 ====  ================  =================================  ==================
 Rail  Block (estimate)  Worst point (um)                   Left for chip grid
@@ -519,30 +518,30 @@ VSS   1.12% (7.06 mV)   ``u_obs_buf1`` at (401.77, 61.63)  1.88% (11.84 mV)
 ====  ================  =================================  ==================
 
 The chip grid may therefore drop at most 4.6 mV on VDD and 11.84 mV on VSS from
-its supply to any point of any of the block's straps at SS, at the block's workload
-current of about 108 mA a rail (67.90 mW at 0.63 V). Because the block's analysis
-took the straps as ideal over their whole length, the drop along the straps
-themselves falls to the chip's share, and the chip grid must land along each
-strap rather than near one end only.
+its supply to any point of any of the block's straps at SS, at the block's
+workload current of about 108 mA a rail (67.91 mW at 0.63 V). Because the
+block's analysis took the straps as ideal over their whole length, the drop
+along the straps themselves falls to the chip's share, and the chip grid must
+land along each strap rather than near one end only.
 
 Power
 -----
 
-On the workload (``test=workload``, mode ``func``, TT, 4,978.5 ns and
-367.6 nJ), with activity from the final netlist simulated without cell delays,
+On the workload (``test=workload``, mode ``func``, SS, 4,978.5 ns and
+338.1 nJ), with activity from the final netlist simulated without cell delays,
 so glitches are left out:
 
 ==========================  =====  ===========================================
 Part                        mW     Note
 ==========================  =====  ===========================================
-Total                       73.8   estimate
-SRAMs                       35.0   estimate: 17.0 from the kit's models at the
+Total                       67.9   estimate
+SRAMs                       35.1   estimate: 17.1 from the kit's models at the
                                    workload's activity, 18.0 added at 3 mW
                                    for each of the six
-Clock network               6.0
-Registers                   13.0
-Combinational logic         19.8
-Leakage, within the above   0.9
+Clock network               4.8
+Registers                   10.8
+Combinational logic         17.3
+Leakage, within the above   1.8
 ==========================  =====  ===========================================
 
 What rests on the SRAM models
@@ -556,13 +555,15 @@ constraints*, Derates). These figures rest on them and are estimates:
 * The SRAM power, and with it the total power, the supply current and both IR
   drops above.
 * The timing of every path into or out of an SRAM inside the block, including
-  the SRAMs' minimum period (0.843 ns of slack at every corner).
+  the SRAMs' minimum period (0.843 ns of slack at every corner) and the worst
+  hold of the block (5.4 ps at FF, under Flat sign-off).
 
-No port path passes through an SRAM. In the SS timing table of the release 1.1
-run every path from or to a port starts or ends at a register, so the port
-figures do not rest on the SRAM models. The SRAM clock pins do load the
-``clk`` tree with the typical model's pin capacitance at every corner, and we
-have not separated that share out of the insertion delays.
+No port path passes through an SRAM. A copy of the record run's ``func``
+session found no path from an input to an SRAM or from an SRAM to an output at
+SS, TT or FF, so the port figures do not rest on the SRAM models. The SRAM
+clock pins do load the ``clk`` tree with the typical model's pin capacitance at
+every corner, and we have not separated that share out of the insertion
+delays.
 
 Not covered
 -----------
@@ -570,8 +571,8 @@ Not covered
 * The Liberty models were compared with the flat layout on release 1.0 only,
   at SS, on three inputs (``s_axis_tdata[1]``, ``scan_in[6]``,
   ``m_axis_tready``) and two outputs (``m_axis_tvalid``, ``s_axis_tready``).
-  On release 1.1 neither that comparison, nor the mean from the pin, nor the
-  input hold with an ideal driver has been measured.
+  On release 1.3 neither that comparison nor the input hold with an ideal
+  driver has been measured.
 * No parent flow has read the LEF, no abutment with the neighbours' pins has
   been tried, and there is no chip-level timing or IR run.
 * Output hold and ``shift`` are not in the Liberty models, only in the flat

@@ -472,20 +472,20 @@ The figures after routing come from the record run of release 1.3
 Margin                                 Value and reason
 =====================================  ====================================================
 Latency                                3 cycles (61 of 64), the room for one more stage
-Setup after routing, SS                +14.6 ps on extracted parasitics (TT +189.3 ps, FF
-                                       +266.3 ps), from a multiplier's product register
+Setup after routing, SS                +10.1 ps on extracted parasitics (TT +185.7 ps, FF
+                                       +262.7 ps), from a multiplier's product register
                                        to a reduction term register
-Hold after routing, FF                 +10.8 ps on the registers (SS +37.3 ps, TT
-                                       +21.4 ps), at an SI pin of the landmark store
-SRAM hold                              +0.05 ps at FF, +26.5 ps at TT and +63.2 ps at SS
+Hold after routing, FF                 +11.1 ps on the registers (SS +36.1 ps, TT
+                                       +20.5 ps), at an SI pin of the landmark store
+SRAM hold                              +5.4 ps at FF, +32.5 ps at TT and +62.7 ps at SS
                                        on the macros' input pins, estimates, since the
                                        macros' timing views are typical only
 Static drop                            2.28% (14.3 mV) on VDD and 1.12% (7.1 mV) on VSS
                                        at SS (0.63 V) against the 3% limit, an estimate,
                                        since it rests on the abstract SRAM models
-SLVT share                             5.4% of 76,443 cells against 32%, the room left
+SLVT share                             5.4% of 76,454 cells against 32%, the room left
                                        for timing ECOs
-Crossing bound                         1.0 ns, with 484.5 ps spare at SS on the worst
+Crossing bound                         1.0 ns, with 486.9 ps spare at SS on the worst
                                        crossing (``u_ahb_regs.snap_clear_q`` to
                                        ``records_q[17]``)
 =====================================  ====================================================

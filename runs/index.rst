@@ -222,7 +222,7 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - not run
      - not counted
-   * - ``release_1.3.rst``, record run
+   * - ``release_1.3.rst``, run 3 (7b59553)
      - legalizer reach at global route (7b59553), 303 rows
      - signoff --record: SIGNOFF OPEN (28 passed; electrical open on 2 slew pins,
        343.8 ps against 320 at SS); every project check passed
@@ -232,6 +232,25 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 76,443 placed, 10,286.7 um2
+   * - ``release_1.3.rst``, run 4
+     - slews repaired again after the global-route timing repair (e95aa14)
+     - sign-off groups slack and electrical: electrical pass (no slew miss), slack
+       FAIL (hold -0.226 ps at FF on an SRAM write-data pin)
+     - +10.1
+     - 0
+     - -0.226 ps at FF (SRAM pin, estimate)
+     - 0
+     - not run
+     - not counted
+   * - ``release_1.3.rst``, record run
+     - ECO hold swaps on an SRAM's clock branch (3601b0b), 303 rows
+     - make signoff --record: SIGNOFF PASS (29 passed); every project check passed
+     - +10.1
+     - 0
+     - +5.4 ps at FF (SRAM pin, estimate), +36.1 at SS
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 76,454 placed, 10,289.3 um2
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

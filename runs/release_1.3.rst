@@ -65,7 +65,14 @@ Run, flow                   Outcome
 floorplan)                  repair: ``[ERROR DPL-0036] Detailed placement failed`` on
                             ``wire12845`` and ``wire12866``.
 3, 7b59553 (from global     The legalizer of that session reaches 100 um by 40 um, and every
-route)                      cell was legalized (farthest 35.6 um). The record run below.
+route)                      cell was legalized (farthest 35.6 um). Recorded with
+                            ``--record`` (b7a9e5c): SIGNOFF OPEN, 28 passed, ``electrical``
+                            open on two slew pins of ``net9773`` (below).
+4, e95aa14 (from global     Slews repaired again after the timing repair. No slew miss; sign-off
+route)                      (slack and electrical only) failed ``hold/func/FF`` and
+                            ``hold/shift/FF`` by 0.226 ps on an SRAM write-data pin.
+4, 3601b0b (from the ECO)   The ECO also swaps the buffers of an SRAM's own clock branch. The
+                            record run below.
 ==========================  ==================================================================
 
 Run 1's slew miss came from the placement estimate: on the final database it
@@ -79,56 +86,94 @@ flow's extraction at +6.9 ps, the largest drop of any register pin, and sign-off
 port budget took 10 ps more. The scan_in ports are therefore hold-repaired in the
 tree stage with their minimum input delay 40 ps early.
 
+Run 3's slew miss
+-----------------
+
+Sign-off failed ``slew/func/SS`` and ``slew/shift/SS`` on one net::
+
+    fail slew/func/SS: 2 pins over; worst place9772/A 0.3438 ns (at most 0.32),
+    place9769/A 0.3336 ns (at most 0.32)
+
+``net9773`` is driven by ``place9773`` (a ``BUFx3``, already SLVT after the ECO's
+slew swap) at (246.6, 34.6) um, with four loads 27 um north of it and two
+buffers 100 um west. The global-route estimate on the final database gave the two
+pins 299.3 and 288.7 ps, and the global-route stage's own report ended with
+``place9772/A`` at 313.2 ps, under the limit but well over the 20% slew margin
+that the stage's ``repair_design`` applies. That repair runs before the timing
+repair, which resized 265 cells and inserted 171 buffers without the margin and
+left the net there. ``flow/route_report.tcl`` now repairs slews once more after
+the timing repair, with the same margin. In run 4 that pass found 6 nets over
+the margin and inserted 11 buffers, the worst estimated slew fell to 255.7 ps, and
+the slack at global route was unchanged (setup +17.9 ps at SS, hold +14.7 ps at
+FF).
+
+Run 4's hold miss
+-----------------
+
+Run 4 routed with 0 violations (detailed route 27.1 min, 29.8 GB) and had no slew
+or capacitance miss, but the hold of one SRAM write-data pin moved under zero::
+
+    fail hold/func/FF: -0.000226 ns (at least 0), u_decoder.landmark_wr_data[47]$_DFFE_PP_/QN
+    to u_obs_store.u_obs_buf1.u_macro/wd_in[47]; 1 of 17182 endpoints miss
+
+The flow's extraction read -0.2 ps. The ECO found no data-path cell whose swap
+slows the path (all LVT), and it looked for a leaf clock buffer only on a ``CLK``
+pin, which the SRAMs do not have. It now also tries the buffers of an SRAM's own
+clock branch, from the macro's ``clk`` pin up to the branch's tap. The last buffer
+alone gave 1.7 ps, so the branch is walked further. Its log::
+
+    ECO: clock_buffer_u_obs_buf1 to BUFx12f_ASAP7_75t_SL, hold at .../wd_in[47] -0.23 to 1.44 ps.
+    ECO: clock_repeater_u_obs_buf1_4 to BUFx12f_ASAP7_75t_SL, hold at .../wd_in[47] 1.44 to 3.27 ps.
+    ECO: clock_repeater_u_obs_buf1_3 to BUFx12f_ASAP7_75t_SL, hold at .../wd_in[47] 3.27 to 5.39 ps.
+    ECO: clock_buffer_u_lm_bank1 to BUFx12f_ASAP7_75t_SL, hold at u_landmark_store.u_lm_bank1.u_macro/wd_in[47] 4.35 to 6.15 ps.
+    With the swaps, slow corner: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 36.1 ps, TNS 0.0 ps
+    With the swaps, fast corner: setup WNS 265.4 ps, TNS 0.0 ps, hold WNS 5.4 ps, TNS 0.0 ps
+
 Record run
 ----------
 
-The layout of 7b59553 routed with 0 violations (detailed route 29.6 min, 29.1 GB).
-The ECO stage read setup +1.5 ps at SS before its swaps and +14.6 ps after two
-setup swaps and one slew swap, and left two slew misses that no swap mends. Then
-``make views`` (``VIEWS CHECK PASS``), ``make views-commit``, and ``signoff run
-signoff/giraffa_rpu.toml --record`` beside the project's own checks, and
-``make report-clock-groups`` after it. The first sign-off of this layout was
-stopped to add the pending row and started again.
+The layout of 3601b0b (run 4 with the new ECO; global and detailed route are
+those of run 4). Then ``make views`` (``VIEWS CHECK PASS``, LEF byte-equal to
+release 1.2's), ``make views-commit``, the pending row removed, and ``make signoff
+NUM_CORES=10 SIGNOFF_ARGS=--record``, which ran the sign-off command and every
+project check (35.6 minutes).
 
 ::
 
-    OPEN  electrical   11 of 13 items passed, 159 s
-            fail slew/func/SS: 2 pins over; worst place9772/A 0.3438 ns (at most 0.32),
-            place9769/A 0.3336 ns (at most 0.32) [open: ...]
-    PASS  slack        36 of 36 items passed, 164 s
-    PASS  ir           2 of 2 items passed, 841 s
-    PASS  goals        5 of 5 items passed, 0 s
-    SIGNOFF OPEN giraffa_rpu (not signed off): 28 passed; open: electrical;
-    not applicable: frozen, antenna, levels, faults, record
+    PASS  electrical   13 of 13 items passed, 141 s
+    PASS  slack        36 of 36 items passed, 142 s
+    PASS  ir           2 of 2 items passed, 676 s
+    PASS  drc          3 of 3 items passed, 686 s
+    SIGNOFF PASS giraffa_rpu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every project check passed: ``FLOORPLAN CHECK PASSED`` (46.18% at the floorplan,
-303 rows), ``CLOCK REPORT PASSED`` at three corners, ``RESET SIM PASS``,
-``SCAN SIM PASS: 12 chains``, the saturation harness and its bad case, the
-clear-bit and the release 1.2 register module bad cases, and the bad views.
+Every project check passed: ``FLOORPLAN CHECK PASSED`` (5.4% SLVT of 76,454
+cells), ``CLOCK REPORT PASSED`` at three corners, ``RESET SIM PASS``, ``SCAN SIM
+PASS: 12 chains``, the saturation harness and its bad case, the clear-bit and the
+release 1.2 register module bad cases, and the bad views. ``make
+report-clock-groups`` gave, at SS, ``clk`` setup +10.1 ps, ``clk`` to ``hclk``
++763.0 ps, ``hclk`` to ``clk`` +486.9 ps and ``hclk`` +1,928.4 ps, and at FF hold
++5.4 ps in ``clk`` (the SRAM pin), +13.8 ps from a ``clk`` input and +15.0 ps in
+``hclk``.
 
 ===========================  ====================  ====================  ====================
-Figure                       Release 1.2           Run 2                 Record run
+Figure                       Release 1.2           Run 3                 Record run
 ===========================  ====================  ====================  ====================
-Setup SS / TT / FF           +10.4 / +157.0 /      +12.1 / +176.1 /      +14.6 / +189.3 /
-                             +205.2 ps             +233.8 ps             +266.3 ps
-Hold SS / TT / FF            +25.0 / +13.3 /       +25.3 / +14.2 /       +37.3 / +21.4 /
-                             +5.6 ps               +4.8 ps               +0.05 ps (SRAM pin)
-Slew misses                  0                     0                     2 pins (343.8 ps)
-Power                        73.84 mW at TT        68.0 mW at SS         67.90 mW at SS
-Static drop VDD / VSS        1.85% / 0.91% at TT   2.15% / 1.25% at SS   2.28% / 1.12% at SS
-Die                          34,529 um2            34,754 um2            34,529 um2
-Placed cells, SLVT           75,247, 5.6%          76,368, 5.4%          76,443, 5.4%
+Setup SS / TT / FF           +10.4 / +157.0 /      +14.6 / +189.3 /      +10.1 / +185.7 /
+                             +205.2 ps             +266.3 ps             +262.7 ps
+Hold SS / TT / FF            +25.0 / +13.3 /       +37.3 / +21.4 /       +36.1 / +20.5 /
+                             +5.6 ps               +0.05 ps (SRAM pin)   +5.4 ps (SRAM pin)
+Slew misses, worst at SS     0                     2 pins (343.8 ps)     0 (319.4 ps)
+Power                        73.84 mW at TT        67.90 mW at SS        67.91 mW at SS
+Static drop VDD / VSS        1.85% / 0.91% at TT   2.28% / 1.12% at SS   2.28% / 1.12% at SS
+Die                          34,529 um2            34,529 um2            34,529 um2
+Placed cells, SLVT           75,247, 5.6%          76,443, 5.4%          76,454, 5.4%
 ===========================  ====================  ====================  ====================
 
-The hold of the record run at FF is +0.05 ps on ``u_obs_buf1``'s ``wd_in[47]``, an
-estimate on the SRAM's typical-only view; the registers keep +10.8 ps. The LEF is
-byte-equal to release 1.2's.
+The hold at FF is an estimate on the SRAM's typical-only view. The worst slew at
+SS, 319.4 ps on ``u_operands.operand[0].a_q[23]$_DFF_P_/D``, is 0.6 ps under the
+limit, so the slew margin at global route does not cover every net; it was not
+examined further.
 
-Open after this run: the two slew pins of ``net9773``, driven by a ``BUFx3`` over
-104 um to two buffers near x = 145 um. The ECO stage cannot resize, and the
-tree stage's repair judged the net by placement parasitics. The fix, a stronger
-driver or a split of the net and a new sign-off, was not made in this run.
-
-
-Not run: ``make release`` for this release (the faults planted by ``--release``
-and the clean-clone rebuild). DRC covers the run's draw of 76 of 378 windows.
+Not run in the working build: the faults planted by ``--release`` and the
+clean-clone rebuild (``make release``). DRC covers the run's draw of 76 of 378
+windows.

@@ -24,15 +24,11 @@ patch) with the mends. It has one level, `giraffa_rpu`, on the outline and pins 
 release 1.2. Power and the static IR drop are judged at SS (0.63 V, 100 C), as every
 other target.
 
-The block is not signed off. The record run (`make views`, `make views-commit`, then
-`signoff run signoff/giraffa_rpu.toml --record` and the project's own checks, on the
-flow and RTL of 7b59553 in the working build) gave SIGNOFF OPEN: 28 checks passed,
-every project check passed, and `electrical` stands open on one pending row
-(`signoff/pending`). Two input pins of placement buffers on one net, `net9773`, which
-a `BUFx3` drives over 104 um, reach 343.8 and 333.6 ps of slew at SS against the
-320 ps limit. The ECO stage swaps only threshold voltages, and the driver is already
-SLVT; a stronger driver needs a resize and a reroute, which has not been done. The
-layouts of this release and the causes of their misses are in `runs/release_1.3.rst`.
+The block is signed off. The record run (`make views`, `make views-commit`, then
+`make signoff SIGNOFF_ARGS=--record`, on the flow and RTL of 3601b0b in the working
+build) gave SIGNOFF PASS with 29 checks passed, and every project check passed. The
+layouts of this release, the misses of the earlier ones and their fixes are in
+`runs/release_1.3.rst`.
 
 What changed for software (*Giraffa-RPU interface*, STATUS, Resets and Clock-domain
 crossings):
@@ -48,23 +44,23 @@ crossings):
 * The register map and ID (0x52505532, "RPU2") are those of release 1.2, so software
   cannot tell the two releases apart by ID.
 
-| Target | Limit | Measured (record run of release 1.3, flow of 7b59553) |
+| Target | Limit | Measured (record run of release 1.3, flow of 3601b0b) |
 |---|---|---|
-| Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +14.6 ps (TT +189.3, FF +266.3); release 1.2 +10.4 |
-| Fabric clock `hclk`, func | 400 MHz | setup +1,926.5 ps at SS, hold +15.0 ps at FF |
-| Crossings (max delay 1.0 ns) | >= 0 | clk to hclk +762.8 ps, hclk to clk +484.5 ps at SS |
-| Hold, func and shift | >= 0 at SS, TT, FF | +0.05 ps at FF on an SRAM write-data pin (estimate, typical-only SRAM view), +10.8 ps on the registers; +21.4 at TT, +37.3 at SS |
-| Shift mode, both clocks | 10 ns | setup +484.5 ps at SS (the crossing bound), hold as above |
-| Slew, capacitance, fanout | Liberty and SDC limits | **open**: 2 pins at 343.8 and 333.6 ps against 320 ps at SS (`net9773`) |
+| Compute clock `clk`, func, SS 0.63 V 100 C, extracted | 1.0 GHz, setup slack >= 0 | +10.1 ps (TT +185.7, FF +262.7); release 1.2 +10.4 |
+| Fabric clock `hclk`, func | 400 MHz | setup +1,928.4 ps at SS, hold +15.0 ps at FF |
+| Crossings (max delay 1.0 ns) | >= 0 | clk to hclk +763.0 ps, hclk to clk +486.9 ps at SS |
+| Hold, func and shift | >= 0 at SS, TT, FF | +5.4 ps at FF on an SRAM write-data pin (estimate, typical-only SRAM view), +11.1 ps on the registers; +20.5 at TT, +36.1 at SS |
+| Shift mode, both clocks | 10 ns | setup +486.9 ps at SS (the crossing bound), hold as above |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 319.4 ps at SS (limit 320), capacitance 18.2 of 23.0 fF |
 | Throughput (`record_cycles` vs `schedule_cycles`) | slot loss < 4% | 6 vs 6, 0% |
 | Schedule length | 4 to 6 cycles | 6 (14 multipliers) |
 | Latency, observation read to last beat | <= 64 cycles | 61 |
-| Clock tree | port registers within the larger of 5% of the period and 30 ps of the mean, pin slew <= 60 ps at TT | port registers within 18.3 ps of the mean, pin slew 55.0 ps; `clk` latency 307.6 ps and skew 50.0 ps at SS |
-| SLVT share | <= 32% of cells | 5.4% of 76,443 cells without fill |
+| Clock tree | port registers within the larger of 5% of the period and 30 ps of the mean, pin slew <= 60 ps at TT | port registers within 17.9 ps of the mean, pin slew 54.7 ps; `clk` latency 308.0 ps and skew 47.6 ps at SS |
+| SLVT share | <= 32% of cells | 5.4% of 76,454 cells without fill |
 | Outline | 5:1, 46% start utilization, die <= 34,600 um2 | 411.21 x 83.97 um die (34,529 um2), core 409.05 x 81.81 um (303 rows, held), 46.18% at floorplan |
-| Cells | plan 50,000, ceiling 100,000 | 75,632 synthesized, 8,238 registers; 76,443 placed |
+| Cells | plan 50,000, ceiling 100,000 | 75,632 synthesized, 8,238 registers; 76,454 placed |
 | Static IR drop at SS (estimate) | <= 3% per rail | 2.28% (14.3 mV) on VDD, 1.12% (7.1 mV) on VSS |
-| Power on the workload at SS (estimate) | recorded | 67.90 mW (SRAMs 35.06, internal 34.95, switching 13.13, leakage 1.83) |
+| Power on the workload at SS (estimate) | recorded | 67.91 mW (SRAMs 35.08, internal 35.01, switching 13.08, leakage 1.83) |
 | DRC | no class beyond a stock block's | 0 in the run's 76 windows |
 | LVS, routing | clean | LVS pass (metal traced to pins; the kit has no LVS deck), 0 router violations |
 | Bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.25% lines, 98.86% branches; 27/30 and 17/20 |
@@ -127,7 +123,7 @@ Closed:
   margins and an ECO stage of threshold-voltage swaps.
 * Release 1.3: the register mends, each with a bench test that fails on the release
   1.2 module (`make check-regs-bad`), the bound crossing assertions, the new layout
-  and its sign-off at SS, static drop included (SIGNOFF OPEN on one electrical row, see Open).
+  and its sign-off at SS, static drop included (SIGNOFF PASS, 01b238b).
 * The project's own checks, each seen to fail on its bad input and each run in
   `make signoff`: floorplan, scan and SLVT targets, clock report, four-state reset
   simulation, scan-shift simulation of the final netlist, the saturation harness, the
@@ -140,16 +136,9 @@ Open:
 
 * `make release` (the release bars, planted faults and a clean clone) has not been run
   for release 1.3; the record run above ran in the working build.
-* Release 1.3 is not signed off: `electrical` is open on two pins of `net9773` (343.8
-  and 333.6 ps against 320 ps at SS), listed in `signoff/pending`. The fix is a
-  stronger driver or a split of that net, by a resize ECO with a reroute or by a
-  wire-length limit in the tree stage's repair, and a new sign-off run.
-* Margins are thin: setup 14.6 ps at SS; hold 0.05 ps at FF on an SRAM write-data
-  pin (an estimate on the typical-only SRAM view) and 10.8 ps on the registers.
-* The integration notes give the static drop and the chip grid's share from the
-  release 1.3 record run, but most other figures there (clock arrivals, port timing,
-  models, flat port slack, power breakdown) are still release 1.1's and are labelled
-  so; they were not measured again on the release 1.3 layout.
+* Margins are thin: setup 10.1 ps at SS; hold 5.4 ps at FF on an SRAM write-data
+  pin (an estimate on the typical-only SRAM view); slew 0.6 ps under its limit at
+  SS on one register input (`u_operands.operand[0].a_q[23]`).
 * DRC windows never drawn: the run's draw covers 76 of 378 windows on the release 1.3
   GDS. LVS traces metal only, since the kit has no LVS deck.
 * Repeated code: the three store modules repeat their read-register logic; the
@@ -180,10 +169,11 @@ Open:
 It rebuilds every stage from synthesis, writes and checks the views, runs `signoff
 run signoff/giraffa_rpu.toml` and the project's own checks. Global route and later
 stages run at 14 threads whatever `NUM_CORES` says (`doc/flow.rst`, Thread counts).
-In the record run on 12 and 14 threads, synthesis took 2.5 minutes, floorplan to
-placement 9.1, the clock tree 7.8, global route 10.2, detailed route 29.6 at a 29.1 GB
-peak, the ECO to GDS 4.8 and the views 11.1. `make release` has not been run for
-this release.
+In the record run, synthesis took 2.5 minutes and floorplan to placement 9.1 on 14
+threads (both from an earlier layout of this release with the same netlist and
+floorplan), the clock tree 7.8 on 12, global route 10.0 and detailed route 27.1 at a
+29.8 GB peak on 14, the ECO to GDS 4.5, the views 9.7, and `make signoff` at
+`NUM_CORES=10` (views again, sign-off and the project's checks) 35.6 minutes.
 
 ## Rebuilding release 1.2
 
@@ -261,7 +251,7 @@ Verilog, KLayout and Python 3.11.
 | `constraints/` | SDC by mode |
 | `flow/` | ORFS configuration, our Tcl hooks and the views' scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations, locked limits and the pending list (one open row) |
+| `signoff/` | sign-off configurations and locked limits (no pending list, since nothing is open) |
 | `views/` | committed LEF abstract and Liberty models of release 1.3, earlier releases' in `views/release_1.1/` and `views/release_1.2/` |
 | `doc/` | specification, interface, review, constraints, floorplan, DFT, flow, verification, integration |
 | `runs/` | run table and records |
