@@ -251,6 +251,16 @@ Area is the standard-cell area without macros, taps and fill.
      - 0
      - 0 in the sampled windows, LVS pass
      - 76,454 placed, 10,289.3 um2
+   * - ``release_1.3.rst``, release run
+     - 01b238b in a clean clone, empty build folder
+     - make release: SIGNOFF PASS under --release (30 passed, planted faults
+       caught, views rebuilt byte-equal); every project check passed
+     - +10.1
+     - 0
+     - +5.4 ps at FF (SRAM pin, estimate), +36.1 at SS
+     - 0
+     - 0 in the sampled windows, LVS pass
+     - 76,454 placed, 10,289.3 um2
 
 Records with a commit name the tree they ran on. Where a run used a copy of
 the working tree taken between commits, the row says so, and the figure is

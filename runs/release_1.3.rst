@@ -174,6 +174,19 @@ SS, 319.4 ps on ``u_operands.operand[0].a_q[23]$_DFF_P_/D``, is 0.6 ps under the
 limit, so the slew margin at global route does not cover every net; it was not
 examined further.
 
-Not run in the working build: the faults planted by ``--release`` and the
-clean-clone rebuild (``make release``). DRC covers the run's draw of 76 of 378
-windows.
+Release run
+-----------
+
+``make release NUM_CORES=10`` in a clean clone of 01b238b, with an empty build
+folder, rebuilt every stage in 113 minutes. The databases were the same as the
+working build's at every stage that prints a checksum (``3_5_place_dp``,
+``4_1_cts``, ``5_1_grt``), and ``rebuilt`` found the committed LEF and Liberty
+models byte-equal to the rebuilt ones::
+
+    PASS  faults       5 of 5 items passed, 229 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS giraffa_rpu: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``lock`` was not applicable in the clone (``there is no ../shared/lock, so
+nothing was compared``); it passed in the record run. Every project check
+passed again. DRC covers the run's draw of 76 of 378 windows.

@@ -26,7 +26,9 @@ other target.
 
 The block is signed off. The record run (`make views`, `make views-commit`, then
 `make signoff SIGNOFF_ARGS=--record`, on the flow and RTL of 3601b0b in the working
-build) gave SIGNOFF PASS with 29 checks passed, and every project check passed. The
+build) gave SIGNOFF PASS with 29 checks passed, and every project check passed.
+`make release` in a clean clone of 01b238b with an empty build folder then gave
+SIGNOFF PASS under `--release` with 30 checks passed and the same figures. The
 layouts of this release, the misses of the earlier ones and their fixes are in
 `runs/release_1.3.rst`.
 
@@ -129,13 +131,14 @@ Closed:
   simulation, scan-shift simulation of the final netlist, the saturation harness, the
   clear-bit assertion, the release 1.2 register module, the views' read-back and the
   slack of each clock group. `[[fault]]` rows plant five of them in a release run.
-* `make release` from a clean clone for release 1.0 (5f7684b), 1.1 (ae57225) and 1.2
-  (6865c28).
+* `make release` from a clean clone for release 1.0 (5f7684b), 1.1 (ae57225), 1.2
+  (6865c28) and 1.3 (01b238b: SIGNOFF PASS under `--release`, 30 passed, with the
+  planted faults and the committed views rebuilt byte-equal; `lock` was not
+  applicable there, since the clone had no lock folder beside it, and passed in the
+  record run).
 
 Open:
 
-* `make release` (the release bars, planted faults and a clean clone) has not been run
-  for release 1.3; the record run above ran in the working build.
 * Margins are thin: setup 10.1 ps at SS; hold 5.4 ps at FF on an SRAM write-data
   pin (an estimate on the typical-only SRAM view); slew 0.6 ps under its limit at
   SS on one register input (`u_operands.operand[0].a_q[23]`).
@@ -164,16 +167,16 @@ Open:
 ## Rebuilding release 1.3
 
     git clone <this repository> giraffa && cd giraffa
-    make signoff NUM_CORES=14
+    make release NUM_CORES=10
 
 It rebuilds every stage from synthesis, writes and checks the views, runs `signoff
-run signoff/giraffa_rpu.toml` and the project's own checks. Global route and later
+run signoff/giraffa_rpu.toml --release` and the project's own checks; `make signoff`
+does the same without the release bars and planted faults. Global route and later
 stages run at 14 threads whatever `NUM_CORES` says (`doc/flow.rst`, Thread counts).
-In the record run, synthesis took 2.5 minutes and floorplan to placement 9.1 on 14
-threads (both from an earlier layout of this release with the same netlist and
-floorplan), the clock tree 7.8 on 12, global route 10.0 and detailed route 27.1 at a
-29.8 GB peak on 14, the ECO to GDS 4.5, the views 9.7, and `make signoff` at
-`NUM_CORES=10` (views again, sign-off and the project's checks) 35.6 minutes.
+The release run of 01b238b took 113 minutes from an empty build folder: synthesis
+to placement 10.2, the clock tree 8.3, global route 12.2, detailed route 33.1 at a
+29.8 GB peak, the ECO to GDS 5.7, and the views, sign-off and project checks 43
+(a CI dry run on 4 cores shared the machine for its first 19 minutes).
 
 ## Rebuilding release 1.2
 
