@@ -187,6 +187,6 @@ models byte-equal to the rebuilt ones::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS giraffa_rpu: 30 passed; not applicable: lock, frozen, antenna, levels
 
-``lock`` was not applicable in the clone (``there is no ../shared/lock, so
-nothing was compared``); it passed in the record run. Every project check
+``lock`` was not applicable in the clone, which has no lock folder beside it
+for the command to compare; it passed in the record run. Every project check
 passed again. DRC covers the run's draw of 76 of 378 windows.
