@@ -334,8 +334,9 @@ flight up to and including the handshake cycle of its beat 2. I is found at the 
 as follows:
 
 * A batch whose start took effect before the handshake of its ``tlast`` beat (cycle T)
-  becomes runnable in T + 1. If no record is in flight, its first record issues at
-  I = T + 2.
+  becomes runnable in T + 1. If no record is in flight in cycle T + 2, its first
+  record issues at I = T + 2, and otherwise at the first cycle after T + 1 that is a
+  multiple of six cycles after the previous record's issue.
 * Each later record of a batch issues six cycles after the one before it.
 * The first record of a batch that is runnable before the current batch's last record
   issues follows that record by six cycles.

@@ -343,10 +343,10 @@ beat 2. A record issued from an empty pipeline therefore reads its observation i
 the cycle after its batch became runnable, which is two cycles after the tlast
 handshake when the start came first. The first record of the next runnable batch
 issues six cycles after the current batch's last record, so a batch boundary costs
-no slot. A batch that becomes runnable while records of an earlier batch are still
-in flight, but after that batch's last issue, issues at the next slot of the phase
-counter (phase 0). The latency figure counts from this issue cycle to the handshake
-of the record's last beat.
+no slot. A batch that becomes runnable after an earlier batch's last issue issues
+at the next slot of the phase counter (phase 0) if a record is still in flight in
+the following cycle, and in that following cycle otherwise. The latency figure
+counts from this issue cycle to the handshake of the record's last beat.
 
 The record path freezes on a registered copy of (m_axis_tvalid and not
 m_axis_tready), so it stops only while an output beat is actually waiting. A

@@ -156,10 +156,6 @@ Open:
   with the latest word offered; the `word_cut` sweep cannot see the request's phase
   at the ports, and the `start_cut` phases step by 0.1 ns (`doc/verification.rst`,
   Register crossings).
-* A batch that becomes runnable in the handshake cycle of the last beat of the records
-  in flight issues at once, as the bench's model and the RTL agree, while the
-  specification's sentence on batches that become runnable while records are in
-  flight does not single that cycle out.
 * The Liberty models carry no derate and describe the functional mode only; the
   hand-off SDCs resolve port budgets from the corner's mean clock arrival, so their
   port slack differs from sign-off's by up to about 25 ps (`doc/integration.rst`).
